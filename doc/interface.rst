@@ -246,7 +246,8 @@ handled as follows.
 #. An entry of a user that is not open and without the first-group flag is
    dropped. It is counted in ``CLOSED_USER_DROPS`` and sets
    ``STATUS.CLOSED_USER_DROP``, and it sends no report even with the
-   last-group flag.
+   last-group flag. This holds for empty entries too, which are then
+   counted both here and in ``GROUPS_DROPPED``.
 #. An entry with the last-group flag of an open user sends the report and
    closes the user. R is the rank with the largest S_r, ties to the lower
    rank. For R = 4 the SRI is all four ports. Otherwise it is the R ports with
@@ -320,7 +321,8 @@ read of an address that is written in the same cycle returns the old value.
      - ``MATRICES_DONE``
      - RO
      - 0
-     - matrices whose decomposition finished
+     - matrices whose decomposition finished, including any that the
+       selection then drops for a closed user
    * - 0x02C
      - ``REPORTS_SENT``
      - RO

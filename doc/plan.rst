@@ -128,7 +128,8 @@ The matrix is done at that point when either of these holds:
   most recent reductions of those rounds.
 
 In the second case rounds 1 and 2 were bypassed, so all six tests were made on
-the same data. With a threshold of zero no pair ever passes, and every matrix
+the same data. The convergence flags of rounds 1 and 2 are clear at load, so a
+matrix is never done at its reduction-only pass. With a threshold of zero no pair ever passes, and every matrix
 runs to the cap: 19 passes at a cap of 6. The round-0 reduction that ends a
 matrix also gives its final norms, in column order: engine 0 gives columns 0
 and 1, engine 1 gives columns 2 and 3.
@@ -325,7 +326,9 @@ Angle unit
 #. Alongside, kab = ((a_n - b_n) * KC + 2^11) >>> 12.
 #. Rotation-angle vectoring on (X, Y) = (kab, 2 Kc): if X < 0 the vector
    becomes (Y, -X) and z starts at 16384, else at 0, then the same iterations.
-   theta = (z + 1) >>> 1, in 0 to 16384.
+   theta = (z + 1) >>> 1, which lies in 0 to 16384 except for operands of a
+   few LSB, where it can leave that range by a small amount. The rotator's
+   fold handles such values.
 #. Convergence test: cm = (Kc * IK + 2^17) >>> 18. The pair passes when
    tau2 is not zero and cm^2 * 2^16 < tau2 * a_n * b_n.
 
@@ -412,8 +415,8 @@ as in ``ce_tdata``.
 I of a stream is at the lower ten bits of its field and Q at the upper ten.
 
 Ports 1 to 3 hold zeros where the table names port 0. A dropped group is
-written with the dropped flag, a zero count and its header, and the loader
-reads it like any other slot.
+written with the dropped flag and its header. Its mantissas, exponents and
+counts are don't-care, and the loader reads only the flag and the header.
 
 Column-store context
 ~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,157 @@
+Quoll-SVD design review
+=======================
+
+The plan was reviewed before design work by engineers who had no part in it
+and who worked concrete cases through it. A second review of the plan
+followed. Each finding that held is listed below with its failing case, its
+severity, the fix now in the specification, and the test or run that covers
+it. The last column names a test only once it runs in the project. Where it
+says "planned", the test is not written or does not pass yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 8 30 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The norms accumulated V's identity columns, so a rank-1 group
+       reported rank 4 and a zero input gave four equal norms.
+     - high
+     - The reduction accumulates the four A words only.
+     - planned: bench run ``corner`` (zero input, rank 1), crossbar
+       assertion on the accumulate enable, model check against a double
+       SVD
+   * - DR-2
+     - Only y passed the phase CORDIC, so the real rotation mixed x at gain
+       1 with y at gain K and the angles were wrong.
+     - high
+     - x is multiplied by K alongside the phase rotation, both columns get
+       one 1/K^2 correction, and (a - b) is scaled by K in the angle unit.
+     - planned: model check against double precision, engine unit test
+   * - DR-3
+     - Ingest did not carry the RE count, so 24 and 48 REs of one channel
+       gave different ranks.
+     - medium
+     - Ingest counts REs per port, drops groups with unequal counts, and
+       the selection scales the SNR by 1/n^2.
+     - planned: bench run ``corner`` (24 and 48 REs, unequal counts)
+   * - DR-4
+     - A matrix that converged early had no point at which its V was
+       captured.
+     - medium
+     - The scheduler drains V after completion, and the selection asserts
+       one V capture per retired matrix.
+     - planned: bench runs ``threshold`` and ``backpressure``, selection
+       assertion
+   * - DR-5
+     - Two 64-bit words per user could not hold the user's statistics.
+     - medium
+     - Capacity sums in Q13.3 and port energies with shared exponents,
+       sized for 68 groups at full scale.
+     - planned: bench run ``fullscale``
+   * - DR-6
+     - A ``clk``-domain reset in mid-group let a partial group through and
+       cut a waiting report.
+     - high
+     - After the reset ingest discards beats up to the next group start,
+       the users are closed, and reports are single beats.
+     - planned: bench runs ``reset_clk`` and ``reset_cfg``
+   * - DR-7
+     - Single-cycle events and commands across ``clk`` and ``cfg_clk`` were
+       lost or doubled, and a threshold write changed matrices in flight.
+     - medium
+     - Counters live in the ``clk`` domain, commands cross as pulses, and
+       the threshold and cap are copied at load.
+     - planned: bench run ``counters`` (twice, once shifted by one cycle)
+   * - DR-8
+     - Result-buffer entries claimed at completion could deadlock behind a
+       slow matrix.
+     - medium
+     - The entry is reserved at load.
+     - planned: bench run ``backpressure``
+   * - DR-9
+     - The central region could not hold its logic on the first outline.
+     - high
+     - The outline and region widths come from a hierarchical trial
+       synthesis, with no region above 55% at the start.
+     - planned: trial synthesis and placement in ``runs/``
+   * - DR-10
+     - Four CORDIC iterations a cycle do not fit 889 ps, and two loop
+       stages were missing.
+     - medium
+     - Two iterations a cycle and a loop table with every stage.
+     - planned: step-loop script, placed timing in ``runs/``
+   * - DR-11
+     - The IR-drop split gave the partition too much and the SoC too
+       little.
+     - medium
+     - 1.0% for the partition's grid, fed at 20 um crossings.
+     - planned: sign-off drop check with the workload's activity
+   * - DR-12
+     - The throughput figure had no bound on REs per group.
+     - low
+     - The 130-cycle figure holds up to 31 REs per port and group.
+     - planned: bench run ``ingest48``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 8 30 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - The SRI was chosen from energies summed up to each group's own best
+       rank, so a user reported at rank 1 could get the port that only the
+       second column favours.
+     - medium
+     - The user store keeps port energies for ranks 1, 2 and 3 with a
+       shared exponent each, and the SRI comes from the reported rank's
+       energies.
+     - planned: bench run ``corner``, model check
+   * - R2-2
+     - A malformed first or last group lost the user's whole report.
+     - medium
+     - A dropped group passes its header to the selection as an empty
+       entry, and a first-group flag always restarts the user.
+     - planned: bench run ``corner``
+   * - R2-3
+     - Asynchronous reset assertion reached synchronous reset inputs
+       untimed.
+     - medium
+     - The synchronizer output passes two more flops, so assertion and
+       release are both synchronous.
+     - planned: placed timing of the reset paths, bench runs ``reset_clk``
+       and ``reset_cfg``
+   * - R2-4
+     - A reset of one domain alone could repeat or invent a command sent
+       as a toggle.
+     - medium
+     - Commands are one-period pulses from a register that resets to 0,
+       and the ``clk`` domain acts on the rising edge.
+     - planned: bench run ``reset_cfg``, CSR unit test
+   * - R2-5
+     - No skew limit between the ``clk`` and ``cfg_clk`` pins, so crossing
+       paths could fail hold in the SoC.
+     - medium
+     - The specification limits the skew at the pins to 15 ps, and the
+       constraints add it to the uncertainty of paths between the clocks.
+     - planned: constraints, integration notes
+   * - R2-6
+     - The first complete group after every reset was discarded.
+     - medium
+     - A group-start flag in ``ce_tuser``, and after a reset only the beats
+       before the first flagged beat are discarded.
+     - planned: bench run ``reset_clk``
