@@ -167,7 +167,8 @@ order. The group is accepted when all four ports have the same RE count n,
 from 1 to 63. Otherwise it is dropped: it is counted in ``GROUPS_DROPPED``,
 sets ``STATUS.GROUP_DROPPED``, and still passes its header to the selection
 in order as an empty entry, so its first-group and last-group flags still
-act. Every group ended by ``ce_tlast`` is counted in ``GROUPS_IN``.
+act. Every group ended by ``ce_tlast`` after a group start is counted in
+``GROUPS_IN``. Beats discarded after a reset are not counted.
 
 The group-start flag is read only after a ``clk``-domain reset. From the end
 of that reset, beats are taken and discarded until a beat with the flag set,
@@ -175,7 +176,7 @@ which starts the first group. A group that the reset cut is therefore lost,
 and a group that begins at the first beat after the reset is kept.
 
 ``ce_tready`` is low while the ``clk`` domain is in reset, while
-``CTRL.ENABLE`` is 0, and while fewer than two port-buffer slots are free.
+``CTRL.ENABLE`` is 0 (one cycle after the register changes), and while fewer than two port-buffer slots are free.
 Well-formed groups of four or more beats, sent back to back, never lower
 ``ce_tready`` while reports are taken. It can fall briefly after a run of very
 short dropped groups, and it stays low while the report stream is held.
@@ -259,10 +260,15 @@ always see each other's updates.
 Configuration registers
 -----------------------
 
-The slave accepts a write when both ``axil_awvalid`` and ``axil_wvalid`` are
-high and no write response is waiting, and a read when ``axil_arvalid`` is
-high and no read data is waiting. ``axil_wstrb`` selects the bytes written.
-Unmapped addresses read as zero and ignore writes, with an OKAY response. A
+The slave raises ``axil_awready`` and ``axil_wready`` together in the
+``cfg_clk`` cycle after it sees both ``axil_awvalid`` and ``axil_wvalid``
+high with no write response waiting, and the write takes place in that
+cycle. It raises ``axil_arready`` in the cycle after it sees
+``axil_arvalid`` high with no read data waiting. The response or the read
+data follows in the next cycle. No input reaches an AXI4-Lite output in the
+same cycle, because the port budgets leave no time for such a path. ``axil_wstrb`` selects the bytes written.
+Address bits [1:0] are ignored. Unmapped addresses read as zero and ignore
+writes, with an OKAY response. A
 read of an address that is written in the same cycle returns the old value.
 
 .. list-table::
@@ -344,8 +350,8 @@ Where requests meet
 
 * A counter event in the same ``clk`` cycle as the action of ``CLEAR`` is
   lost: the clear wins.
-* A read of a counter returns its value at a ``clk`` edge between the
-  acceptance of the read and the return of the data. Which edge is free.
+* A read of a counter returns its value at the ``cfg_clk`` edge that accepts
+  the read.
 * A matrix loaded after the write response of a ``THRESHOLD`` or
   ``SWEEP_CAP`` write uses the new value, and one loaded before the write was
   accepted uses the old value. For a load in between, the order is free. A

@@ -415,8 +415,9 @@ as in ``ce_tdata``.
 I of a stream is at the lower ten bits of its field and Q at the upper ten.
 
 Ports 1 to 3 hold zeros where the table names port 0. A dropped group is
-written with the dropped flag and its header. Its mantissas, exponents and
-counts are don't-care, and the loader reads only the flag and the header.
+written with the dropped flag in word 0 of every port, zero mantissas,
+exponents and counts, and its header. The loader reads only the flag and the
+header.
 
 Column-store context
 ~~~~~~~~~~~~~~~~~~~~

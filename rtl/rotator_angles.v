@@ -1,0 +1,209 @@
+// Rotator angle paths
+
+module rotator_angles (
+  input  wire        clk,
+  input  wire [14:0] stage_valid,
+  input  wire        active,
+  input  wire [15:0] phi,
+  input  wire [15:0] theta,
+  output wire        phase_fold,
+  output wire [15:0] phase_positive,
+  output wire        real_fold_start,
+  output wire        real_fold_multiply,
+  output wire        real_fold_rotate,
+  output wire [15:0] real_positive
+);
+
+  function integer arctangent;
+    input integer index;
+    begin
+      case (index)
+        0:       arctangent = 8192;
+        1:       arctangent = 4836;
+        2:       arctangent = 2555;
+        3:       arctangent = 1297;
+        4:       arctangent = 651;
+        5:       arctangent = 326;
+        6:       arctangent = 163;
+        7:       arctangent = 81;
+        8:       arctangent = 41;
+        9:       arctangent = 20;
+        10:      arctangent = 10;
+        11:      arctangent = 5;
+        12:      arctangent = 3;
+        13:      arctangent = 1;
+        14:      arctangent = 1;
+        default: arctangent = 0;
+      endcase
+    end
+  endfunction
+
+  // angle change of one iteration
+  function integer turn;
+    input integer index;
+    input         positive;
+    begin
+      turn = positive ? -arctangent(index) : arctangent(index);
+    end
+  endfunction
+
+  wire        fold_up;
+  wire        fold_down;
+  wire        phase_positive_first;
+  reg  [15:0] phase_offset;
+  wire [15:0] phase_first;
+  wire [15:0] phase_second;
+  wire [15:0] phase_third_down;
+  wire [15:0] phase_third_up;
+
+  wire [15:0] real_start;
+  wire [15:0] real_first;
+
+  reg  [15:0] phase_angle [1:7];
+  reg  [1:0]  phase_direction [1:7];
+  reg  [15:0] real_angle [1:15];
+  reg  [1:0]  real_direction [8:15];
+  reg  [8:1]  real_fold_delay;
+  reg  [1:0]  real_start_direction [1:7];
+
+  genvar stage;
+  integer index;
+
+  // Every stage but the first finds its two directions from registers, so
+  // the angle adds run one stage ahead of the data they steer.
+
+  // fold -phi into [-16384, 16384]; phi = -32768 folds down
+  assign fold_up = phi[15:14] == 2'b10 && phi[13:0] != 14'd0;
+  assign fold_down = (phi[15:14] == 2'b01 && phi[13:0] != 14'd0) || phi == 16'h8000;
+  assign phase_fold = active && (fold_up || fold_down);
+  assign phase_positive_first = fold_up || (!fold_down && (phi[15] || phi == 16'd0));
+
+  // take -phi, the fold and iteration 0 as one add to ~phi
+  always @(*) begin
+    case ({fold_up, fold_down, phase_positive_first})
+      3'b101:  phase_offset = 16'd1 - 16'd16384 - 16'd8192;
+      3'b010:  phase_offset = 16'd1 + 16'd16384 + 16'd8192;
+      3'b001:  phase_offset = 16'd1 - 16'd8192;
+      default: phase_offset = 16'd1 + 16'd8192;
+    endcase
+  end
+
+  assign phase_first = ~phi + phase_offset;
+  assign phase_second = phase_first[15] ? phase_first + 16'd4836 : phase_first - 16'd4836;
+  assign phase_third_down = phase_second - 16'd2555;
+  assign phase_third_up = phase_second + 16'd2555;
+  assign phase_positive[0] = phase_positive_first;
+  assign phase_positive[1] = !phase_first[15];
+
+  always @(posedge clk) begin
+    if (stage_valid[0]) begin
+      phase_angle[1] <= phase_second;
+      phase_direction[1] <= {phase_second[15] ? !phase_third_up[15] : !phase_third_down[15], !phase_second[15]};
+    end
+  end
+
+  // phase stages 2 to 8
+  generate
+    for (stage = 2; stage <= 8; stage = stage + 1) begin : phase_stage
+      assign phase_positive[2*stage-1:2*stage-2] = phase_direction[stage-1];
+
+      if (stage < 8) begin : next
+        wire [15:0] angle = phase_angle[stage-1];
+        wire [1:0]  direction = phase_direction[stage-1];
+        reg  [15:0] step;
+        reg  [15:0] step_down;
+        reg  [15:0] step_up;
+        wire [15:0] after;
+        wire [15:0] after_down;
+        wire [15:0] after_up;
+
+        // Step by both iterations, and by the next one in either direction,
+        // as three parallel adds of constants.
+        always @(*) begin
+          step = turn(2 * stage - 2, direction[0]) + turn(2 * stage - 1, direction[1]);
+          step_down = step - arctangent(2 * stage);
+          step_up = step + arctangent(2 * stage);
+        end
+
+        assign after = angle + step;
+        assign after_down = angle + step_down;
+        assign after_up = angle + step_up;
+
+        always @(posedge clk) begin
+          if (stage_valid[stage-1]) begin
+            phase_angle[stage] <= after;
+            phase_direction[stage] <= {after[15] ? !after_up[15] : !after_down[15], !after[15]};
+          end
+        end
+      end
+    end
+  endgenerate
+
+  // Theta from the angle unit can exceed 16384 by up to 899, which needs
+  // the fold down; it never falls below -16384, so there is no fold up.
+  assign real_fold_start = active && theta[15:14] == 2'b01 && theta[13:0] != 14'd0;
+  assign real_start = ~theta + (real_fold_start ? 16'd16385 : 16'd1);
+  assign real_first = real_start[15] ? real_start + 16'd8192 : real_start - 16'd8192;
+
+  // hold -theta, its first directions and the fold through the phase stages
+  always @(posedge clk) begin
+    if (stage_valid[0]) begin
+      real_angle[1] <= real_start;
+      real_start_direction[1] <= {!real_first[15], !real_start[15]};
+      real_fold_delay[1] <= real_fold_start;
+    end
+    for (index = 2; index <= 8; index = index + 1) begin
+      if (stage_valid[index-1]) begin
+        real_angle[index] <= real_angle[index-1];
+        real_fold_delay[index] <= real_fold_delay[index-1];
+      end
+    end
+    for (index = 2; index <= 7; index = index + 1) begin
+      if (stage_valid[index-1]) begin
+        real_start_direction[index] <= real_start_direction[index-1];
+      end
+    end
+    if (stage_valid[7]) begin
+      real_direction[8] <= real_start_direction[7];
+    end
+  end
+
+  assign real_fold_multiply = real_fold_delay[5];
+  assign real_fold_rotate = real_fold_delay[8];
+
+  // real stages 9 to 16
+  generate
+    for (stage = 1; stage <= 8; stage = stage + 1) begin : real_stage
+      assign real_positive[2*stage-1:2*stage-2] = real_direction[stage+7];
+
+      if (stage < 8) begin : next
+        wire [15:0] angle = real_angle[stage+7];
+        wire [1:0]  direction = real_direction[stage+7];
+        reg  [15:0] step;
+        reg  [15:0] step_down;
+        reg  [15:0] step_up;
+        wire [15:0] after;
+        wire [15:0] after_down;
+        wire [15:0] after_up;
+
+        always @(*) begin
+          step = turn(2 * stage - 2, direction[0]) + turn(2 * stage - 1, direction[1]);
+          step_down = step - arctangent(2 * stage);
+          step_up = step + arctangent(2 * stage);
+        end
+
+        assign after = angle + step;
+        assign after_down = angle + step_down;
+        assign after_up = angle + step_up;
+
+        always @(posedge clk) begin
+          if (stage_valid[stage+7]) begin
+            real_angle[stage+8] <= after;
+            real_direction[stage+8] <= {after[15] ? !after_up[15] : !after_down[15], !after[15]};
+          end
+        end
+      end
+    end
+  endgenerate
+
+endmodule
