@@ -25,57 +25,57 @@ First review
        reported rank 4 and a zero input gave four equal norms.
      - high
      - The reduction accumulates the four A words only.
-     - planned: bench run ``corner`` (zero input, rank 1), crossbar
-       assertion on the accumulate enable, model check against a double
-       SVD
+     - bench run ``corner`` (zero input, rank 1), crossbar assertion on
+       the accumulate enable, ``tests/model/check_model.py``
    * - DR-2
      - Only y passed the phase CORDIC, so the real rotation mixed x at gain
        1 with y at gain K and the angles were wrong.
      - high
      - x is multiplied by K alongside the phase rotation, both columns get
        one 1/K^2 correction, and (a - b) is scaled by K in the angle unit.
-     - planned: model check against double precision, engine unit test
+     - ``tests/model/check_model.py`` (one rotation of e1, convergence
+       rate, six sweeps of an orthogonal matrix), ``tests/unit/run_engine.sh``
    * - DR-3
      - Ingest did not carry the RE count, so 24 and 48 REs of one channel
        gave different ranks.
      - medium
      - Ingest counts REs per port, drops groups with unequal counts, and
        the selection scales the SNR by 1/n^2.
-     - planned: bench run ``corner`` (24 and 48 REs, unequal counts)
+     - bench run ``corner`` (24 and 48 REs, unequal counts)
    * - DR-4
      - A matrix that converged early had no point at which its V was
        captured.
      - medium
      - The scheduler drains V after completion, and the selection asserts
        one V capture per retired matrix.
-     - planned: bench runs ``threshold`` and ``backpressure``, selection
-       assertion
+     - bench runs ``threshold`` and ``backpressure``, selection assertion
+       of one capture per retired matrix
    * - DR-5
      - Two 64-bit words per user could not hold the user's statistics.
      - medium
      - Capacity sums in Q13.3 and port energies with shared exponents,
        sized for 68 groups at full scale.
-     - planned: bench run ``fullscale``
+     - bench run ``fullscale`` (S_4 reaches 39,168 of 65,535)
    * - DR-6
      - A ``clk``-domain reset in mid-group let a partial group through and
        cut a waiting report.
      - high
      - After the reset ingest discards beats up to the next group start,
        the users are closed, and reports are single beats.
-     - planned: bench runs ``reset_clk`` and ``reset_cfg``
+     - bench runs ``reset_clk`` and ``reset_cfg``
    * - DR-7
      - Single-cycle events and commands across ``clk`` and ``cfg_clk`` were
        lost or doubled, and a threshold write changed matrices in flight.
      - medium
      - Counters live in the ``clk`` domain, commands cross as pulses, and
        the threshold and cap are copied at load.
-     - planned: bench run ``counters`` (twice, once shifted by one cycle)
+     - bench run ``counters``, twice, once shifted by one cycle
    * - DR-8
      - Result-buffer entries claimed at completion could deadlock behind a
        slow matrix.
      - medium
      - The entry is reserved at load.
-     - planned: bench run ``backpressure``
+     - bench run ``backpressure``
    * - DR-9
      - The central region could not hold its logic on the first outline.
      - high
@@ -87,7 +87,7 @@ First review
        stages were missing.
      - medium
      - Two iterations a cycle and a loop table with every stage.
-     - planned: step-loop script, placed timing in ``runs/``
+     - ``scripts/step_loop.sh`` (51 cycles); placed timing planned
    * - DR-11
      - The IR-drop split gave the partition too much and the SoC too
        little.
@@ -98,7 +98,7 @@ First review
      - The throughput figure had no bound on REs per group.
      - low
      - The 130-cycle figure holds up to 31 REs per port and group.
-     - planned: bench run ``ingest48``
+     - bench run ``ingest48`` (193 cycles per matrix)
 
 Second review
 -------------
@@ -120,38 +120,39 @@ Second review
      - The user store keeps port energies for ranks 1, 2 and 3 with a
        shared exponent each, and the SRI comes from the reported rank's
        energies.
-     - planned: bench run ``corner``, model check
+     - bench run ``corner``, ``tests/model/check_model.py``
    * - R2-2
      - A malformed first or last group lost the user's whole report.
      - medium
      - A dropped group passes its header to the selection as an empty
        entry, and a first-group flag always restarts the user.
-     - planned: bench run ``corner``
+     - bench run ``corner``
    * - R2-3
      - Asynchronous reset assertion reached synchronous reset inputs
        untimed.
      - medium
      - The synchronizer output passes two more flops, so assertion and
        release are both synchronous.
-     - planned: placed timing of the reset paths, bench runs ``reset_clk``
-       and ``reset_cfg``
+     - bench runs ``reset_clk`` and ``reset_cfg``; placed timing of the
+       reset paths planned
    * - R2-4
      - A reset of one domain alone could repeat or invent a command sent
        as a toggle.
      - medium
      - Commands are one-period pulses from a register that resets to 0,
        and the ``clk`` domain acts on the rising edge.
-     - planned: bench run ``reset_cfg``, CSR unit test
+     - bench run ``reset_cfg``, ``tests/unit/run_ingest.sh`` (CSR part)
    * - R2-5
      - No skew limit between the ``clk`` and ``cfg_clk`` pins, so crossing
        paths could fail hold in the SoC.
      - medium
      - The specification limits the skew at the pins to 15 ps, and the
        constraints add it to the uncertainty of paths between the clocks.
-     - planned: constraints, integration notes
+     - functional constraints (uncertainty between the clocks), integration
+       notes
    * - R2-6
      - The first complete group after every reset was discarded.
      - medium
      - A group-start flag in ``ce_tuser``, and after a reset only the beats
        before the first flagged beat are discarded.
-     - planned: bench run ``reset_clk``
+     - bench run ``reset_clk``

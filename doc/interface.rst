@@ -352,9 +352,10 @@ Where requests meet
   lost: the clear wins.
 * A read of a counter returns its value at the ``cfg_clk`` edge that accepts
   the read.
-* A matrix loaded after the write response of a ``THRESHOLD`` or
-  ``SWEEP_CAP`` write uses the new value, and one loaded before the write was
-  accepted uses the old value. For a load in between, the order is free. A
+* The loader samples ``THRESHOLD`` and ``SWEEP_CAP`` when it starts to read
+  a slot. A matrix whose slot is started after the write response uses the
+  new value, and one started before the write was accepted uses the old
+  value. For a start in between, the order is free. A
   matrix never changes its threshold or cap after it is loaded.
 * ``CLEAR`` acts once per write of 1, in the ``clk`` cycle after the
   ``cfg_clk`` edge that accepts the write. A reset of either domain alone

@@ -9,9 +9,11 @@ capacity over all of the user's groups. It is one hardened partition,
 ``quoll_svd``, implemented flat on ASAP7 with ``clk`` at 889 ps.
 
 The partition must clear 2,000 matrices per 0.5 ms slot, which is 281 cycles
-per matrix. With two lanes per engine (``LANES = 2``) it sustains 116 read
-cycles per matrix at the six-sweep cap, which the workload run measures
-against the 130-cycle target of the specification.
+per matrix. With two lanes per engine (``LANES = 2``) a matrix at the
+six-sweep cap needs 116 read cycles. The workload run of the testbench
+measures 120 cycles per matrix sustained, because a context is loaded only
+when its result-buffer entry has retired, against the 130-cycle target of
+the specification.
 
 The ports, registers and stream layouts are given in the interface
 specification. This document gives the units, the arithmetic, the memories
@@ -173,10 +175,13 @@ first pair of a pass. The second pair of a pass is written one cycle later.
    * - exchange select
      - 1
      - reduction input register
-   * - reduction multiply
+   * - three further A words
+     - 3
+     -
+   * - reduction multiply of the last A word
      - 2
      -
-   * - last of four A words, adder tree and accumulator
+   * - adder tree and accumulator
      - 5
      - reduction result register
    * - angle unit arbitration and normalization
@@ -192,12 +197,12 @@ first pair of a pass. The second pair of a pass is written one cycle later.
      - 2
      - context table
    * - total
-     - 48
+     - 51
      -
 
 The project's step-loop script measures the loop on the RTL and fails above
-66 cycles. The figure it prints is the one that counts, and any stage that
-timing closure adds is entered here.
+66 cycles. It measures 51 cycles on every pass, and any stage that timing
+closure adds is entered here.
 
 Number formats
 --------------

@@ -15,9 +15,9 @@ module rotator_angles (
 );
 
   function integer arctangent;
-    input integer index;
+    input integer iteration;
     begin
-      case (index)
+      case (iteration)
         0:       arctangent = 8192;
         1:       arctangent = 4836;
         2:       arctangent = 2555;
@@ -38,15 +38,6 @@ module rotator_angles (
     end
   endfunction
 
-  // angle change of one iteration
-  function integer turn;
-    input integer index;
-    input         positive;
-    begin
-      turn = positive ? -arctangent(index) : arctangent(index);
-    end
-  endfunction
-
   wire        fold_up;
   wire        fold_down;
   wire        phase_positive_first;
@@ -59,15 +50,20 @@ module rotator_angles (
   wire [15:0] real_start;
   wire [15:0] real_first;
 
-  reg  [15:0] phase_angle [1:7];
-  reg  [1:0]  phase_direction [1:7];
-  reg  [15:0] real_angle [1:15];
-  reg  [1:0]  real_direction [8:15];
+  reg  [7:1][15:0] phase_angle;
+  reg  [7:1][1:0]  phase_direction;
+  reg  [15:1][15:0] real_angle;
+  reg  [15:8][1:0]  real_direction;
   reg  [8:1]  real_fold_delay;
-  reg  [1:0]  real_start_direction [1:7];
+  reg  [7:1][1:0]  real_start_direction;
 
   genvar stage;
   integer index;
+
+  // The stage registers are packed arrays and the iteration angles are
+  // parameters, because the synthesis front end read the unpacked arrays
+  // and the function calls on variable directions differently from
+  // simulation.
 
   // Every stage but the first finds its two directions from registers, so
   // the angle adds run one stage ahead of the data they steer.
@@ -119,10 +115,14 @@ module rotator_angles (
 
         // Step by both iterations, and by the next one in either direction,
         // as three parallel adds of constants.
+        localparam [15:0] FIRST = arctangent(2 * stage - 2);
+        localparam [15:0] SECOND = arctangent(2 * stage - 1);
+        localparam [15:0] NEXT = arctangent(2 * stage);
+
         always @(*) begin
-          step = turn(2 * stage - 2, direction[0]) + turn(2 * stage - 1, direction[1]);
-          step_down = step - arctangent(2 * stage);
-          step_up = step + arctangent(2 * stage);
+          step = (direction[0] ? -FIRST : FIRST) + (direction[1] ? -SECOND : SECOND);
+          step_down = step - NEXT;
+          step_up = step + NEXT;
         end
 
         assign after = angle + step;
@@ -186,10 +186,14 @@ module rotator_angles (
         wire [15:0] after_down;
         wire [15:0] after_up;
 
+        localparam [15:0] FIRST = arctangent(2 * stage - 2);
+        localparam [15:0] SECOND = arctangent(2 * stage - 1);
+        localparam [15:0] NEXT = arctangent(2 * stage);
+
         always @(*) begin
-          step = turn(2 * stage - 2, direction[0]) + turn(2 * stage - 1, direction[1]);
-          step_down = step - arctangent(2 * stage);
-          step_up = step + arctangent(2 * stage);
+          step = (direction[0] ? -FIRST : FIRST) + (direction[1] ? -SECOND : SECOND);
+          step_down = step - NEXT;
+          step_up = step + NEXT;
         end
 
         assign after = angle + step;

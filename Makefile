@@ -1,0 +1,53 @@
+# Quoll-SVD
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/quoll_svd.toml
+
+.PHONY: all cases check-model bench mutants step-loop ci signoff clean
+
+all: bench
+
+# Regenerate the testbench vectors from the model
+cases:
+	$(PYTHON) model/make_cases.py
+
+# Check the model against double-precision arithmetic
+check-model:
+	$(PYTHON) tests/model/check_model.py
+
+# Run the testbench through sign-off
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff_bench
+
+# Run the testbench and the mutants through sign-off
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_mutants
+
+# Measure the step loop on the RTL
+step-loop:
+	scripts/step_loop.sh
+
+include flow/flow.mk
+
+# Everything that CI runs
+ci:
+	@echo "ci: model check"
+	$(PYTHON) tests/model/check_model.py
+	$(PYTHON) tests/model/check_cases.py
+	@echo "ci: sign-off lock, design, bench, mutants"
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/ci_signoff_bench
+	@echo "ci: step loop"
+	scripts/step_loop.sh
+	@echo "ci: flow through global placement and the floorplan targets"
+	$(MAKE) flow-check flow-check-bad-pin
+	@echo "ci: early sign-off"
+	$(SIGNOFF) run $(CONFIG) --early build/flow/place.odb --out build/ci_signoff_early
+	@echo "ci: PASS"
+
+# Full sign-off from a clean checkout
+signoff:
+	$(SIGNOFF) run $(CONFIG) --out build/signoff
+
+clean:
+	rm -rf build/*
