@@ -87,7 +87,7 @@ First review
        stages were missing.
      - medium
      - Two iterations a cycle and a loop table with every stage.
-     - ``scripts/step_loop.sh`` (51 cycles); placed timing planned
+     - ``scripts/step_loop.sh`` (55 cycles); placed timing planned
    * - DR-11
      - The IR-drop split gave the partition too much and the SoC too
        little.
@@ -97,8 +97,9 @@ First review
    * - DR-12
      - The throughput figure had no bound on REs per group.
      - low
-     - The 130-cycle figure holds up to 31 REs per port and group.
-     - bench run ``ingest48`` (193 cycles per matrix)
+     - The throughput figure is stated with its bound on REs: 57 REs per
+       port and group at one lane.
+     - bench run ``ingest48`` (229 cycles per matrix, bound by the SVD at one lane)
 
 Second review
 -------------

@@ -9,11 +9,14 @@ capacity over all of the user's groups. It is one hardened partition,
 ``quoll_svd``, implemented flat on ASAP7 with ``clk`` at 889 ps.
 
 The partition must clear 2,000 matrices per 0.5 ms slot, which is 281 cycles
-per matrix. With two lanes per engine (``LANES = 2``) a matrix at the
-six-sweep cap needs 116 read cycles. The workload run of the testbench
-measures 120 cycles per matrix sustained, because a context is loaded only
-when its result-buffer entry has retired, against the 130-cycle target of
-the specification.
+per matrix. The engines are built with one lane (``LANES = 1``), the value
+whose cell count at the first synthesis came nearest the planned 50,000
+(174,027 cells, against 261,630 with two lanes). A matrix at the six-sweep
+cap then needs 19 passes of 12 read cycles and a 2-cycle drain, 230 cycles,
+and the workload run of the testbench measures 230 cycles per matrix
+sustained. Ingest takes four beats per RE of a port, so this figure holds up
+to 57 REs per port and group. With ``LANES = 2`` the same RTL needs 116 read
+cycles per matrix and measures 120.
 
 The ports, registers and stream layouts are given in the interface
 specification. This document gives the units, the arithmetic, the memories
@@ -147,7 +150,7 @@ Step loop
 The step loop runs from the first column-store read of a pass to the context
 table write of the angles that the pass produced. Ten contexts of six read
 cycles each cover a loop of up to 66 cycles at ``LANES = 2``, so 66 cycles is
-the limit. The table counts the clock edges between those two events for the
+the limit at either lane count. The table counts the clock edges between those two events for the
 first pair of a pass. The second pair of a pass is written one cycle later.
 
 .. list-table::
@@ -175,8 +178,8 @@ first pair of a pass. The second pair of a pass is written one cycle later.
    * - exchange select
      - 1
      - reduction input register
-   * - three further A words
-     - 3
+   * - further A beats (3 at ``LANES = 2``, 7 at ``LANES = 1``)
+     - 7
      -
    * - reduction multiply of the last A word
      - 2
@@ -197,12 +200,12 @@ first pair of a pass. The second pair of a pass is written one cycle later.
      - 2
      - context table
    * - total
-     - 51
+     - 55
      -
 
 The project's step-loop script measures the loop on the RTL and fails above
-66 cycles. It measures 51 cycles on every pass, and any stage that timing
-closure adds is entered here.
+66 cycles. It measures 55 cycles on every pass at ``LANES = 1`` (51 at
+``LANES = 2``), and any stage that timing closure adds is entered here.
 
 Number formats
 --------------

@@ -1,7 +1,10 @@
 // Quoll-SVD partition top
 
 module quoll_svd #(
-  parameter LANES = 2
+  // The first synthesis gave 261,630 cells at two lanes and 174,027 at
+  // one, so the partition is built with one lane, the count nearest the
+  // planned 50,000.
+  parameter LANES = 1
 ) (
   // clocks and resets
   input  wire         clk,

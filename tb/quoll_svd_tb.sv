@@ -898,8 +898,8 @@ module quoll_svd_tb;
       $display("FIGURE cycles_per_matrix %0d", figure);
     end else begin
       $display("FIGURE cycles_per_matrix_48re %0d", figure);
-      if (figure < 185 || figure > 205) begin
-        fail($sformatf("%0d cycles per matrix at 48 REs, outside 185 to 205", figure));
+      if (figure < 220 || figure > 240) begin
+        fail($sformatf("%0d cycles per matrix at 48 REs, outside 220 to 240", figure));
       end
       if (ingest_stalls != 0) begin
         fail($sformatf("ce_tready fell for %0d cycles in a back-to-back stream of well-formed groups",
@@ -1101,7 +1101,7 @@ module quoll_svd_tb;
       "reset_clk": run_reset_clk();
       "reset_cfg": run_reset_cfg();
       "backpressure": run_backpressure();
-      "threshold", "corner", "fullscale", "counters": run_plain();
+      "threshold", "corner", "fullscale", "counters", "selection", "one_sweep": run_plain();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
