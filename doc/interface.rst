@@ -236,7 +236,8 @@ The energy of port p at rank r is m_p * 2^exponent in Q0.3. An entry is
 handled as follows.
 
 #. An entry with the first-group flag opens the user and restarts it:
-   S_r = c_r, the energies are g_(r,p) and G = 1. An empty entry with the
+   S_r = c_r, the energies t_p = g_(r,p) are stored as in rule 3, and
+   G = 1. An empty entry with the
    flag opens the user with S_r = 0, zero energies and G = 0.
 #. Another entry of an open user adds to it: S_r = min(65535, S_r + c_r),
    the energies t_p = m_p * 2^exponent + g_(r,p), and G = min(127, G + 1). An

@@ -141,7 +141,9 @@ and 1, engine 1 gives columns 2 and 3.
 
 When a matrix is done, the scheduler issues a drain read of words 4 and 5 of
 all four columns (two cycles at ``LANES = 2``), which carries the final V to
-the selection, and then frees the context. Each retired matrix has exactly
+the selection, and then frees the context. The final norms reach the selection at
+least two cycles before the first word of the drain read, because the
+selection needs the sorted order to pick V's leading columns. Each retired matrix has exactly
 one V capture.
 
 Step loop
@@ -359,7 +361,8 @@ Selection
 #. Capacity of rank r: C_r = sum over i < r of log2(1 + x_i(r)), Q8.8.
 #. Energies: for r = 1 to 3 and each port p,
    g_(r,p) = (sum over i < r of |V[p][sigma(i)]|^2 + 2^24) >> 25, from the
-   Q1.14 elements of the drained V, giving Q0.3 with a maximum of 255.
+   Q1.14 elements of the drained V, giving Q0.3. Because V is unitary the
+   values stay below 64, 128 and 192 for ranks 1 to 3.
 
 The user accumulation and the report are given in the interface
 specification, with the user-store words.
