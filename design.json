@@ -86,7 +86,9 @@
       "+test=fullscale",
       "+test=counters",
       "+test=counters +shift=1",
-      "+test=ingest48"
+      "+test=ingest48",
+      "+test=selection",
+      "+test=one_sweep"
     ]
   },
   "spec": "doc/plan.rst",

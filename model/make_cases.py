@@ -262,6 +262,232 @@ def make_ingest48(rng):
     return case
 
 
+# Selection case
+
+SELECTION_THRESHOLD = 0x6000
+SELECTION_RES = 4
+ENERGY_BOUNDARY = 7 << 24
+ENERGY_MARGIN = 1 << 14
+
+
+def first_context(beats):
+    """Context of a group as the loader writes it."""
+    group = qm.frame_groups(beats)[0]
+    normalized = [qm.ingest_normalize(group.port_sums(p)) for p in range(4)]
+    _, columns = qm.loader_align([e for e, _ in normalized], [m for _, m in normalized])
+    return qm.initial_context(columns)
+
+
+def first_test(beats, tau2, x, y):
+    """Angle-unit result of pair (x, y) at the reduction-only pass."""
+    context = first_context(beats)
+    return qm.angle_unit(*qm.reduction(context[x], context[y]), tau2)
+
+
+def orthogonal_columns(rng, snr_db, noise):
+    """Orthogonal columns whose per-port SNRs are given in dB."""
+    powers = noise * 10 ** (np.asarray(snr_db, float) / 10)
+    return st.unitary(rng, 8)[:, :4] @ np.diag(np.sqrt(powers))
+
+
+def plain_group(channel, user, noise, first=1, last=1):
+    return st.group_beats([channel] * SELECTION_RES, user, noise, first, last)
+
+
+def test_sides(beats, tau2, x, y):
+    """Both sides of the first convergence test of pair (x, y): cm^2 * 2^16,
+    a_n * b_n and b_n."""
+    context = first_context(beats)
+    a, b, c_r, c_i = qm.reduction(context[x], context[y])
+    shift = qm.norm_shift(a, b)
+    a_n, b_n, cr_n, ci_n = (qm.round_shift(v, shift) for v in (a, b, c_r, c_i))
+    u, v = cr_n << 2, ci_n << 2
+    if u < 0:
+        u, v = -u, -v
+    kc, _ = qm.cordic_vector(u, v, 0)
+    cm = (kc * qm.IK + (1 << 17)) >> 18
+    return cm * cm * (1 << 16), a_n * b_n, b_n
+
+
+def weak_pair_group(rng, user, tau2):
+    """Columns 2 and 3 are weak and partly along each other. b_n is 32 to
+    63, and the pair passes its first test with a_n * b_n less than 64 above
+    the smallest product that passes. Noise 1 makes every layer count at
+    rank 4."""
+    while True:
+        basis = st.unitary(rng, 8)
+        strong = 20000.0
+        rho2 = rng.uniform(0.10, 0.16)
+        second = rng.uniform(25.0, 45.0)
+        third = rng.uniform(8.0, 16.0)
+        phase = np.exp(2j * np.pi * rng.random())
+        columns = [0.8 * strong * basis[:, 0], 0.7 * strong * basis[:, 1], second * basis[:, 2],
+                   third * (math.sqrt(rho2) * phase * basis[:, 2] + math.sqrt(1 - rho2) * basis[:, 3])]
+        beats = plain_group(np.stack(columns, axis=1), user, 1)
+        square, area, b_n = test_sides(beats, tau2, 2, 3)
+        if 32 <= b_n < 64 and tau2 * (area - 64) <= square < tau2 * area:
+            return beats
+
+
+def energy_boundary_group(rng, user, port, rival, tau2):
+    """Rank-1 channel whose leading V element on the port has |v|^2 less than
+    2^14 below the 3-to-4 rounding step of g, with the rival port at 4 when it
+    is the higher port and at 3 when it is the lower, so that one LSB more on
+    the port would move the SRI to it."""
+    noise = 20000
+    sigma = math.sqrt(noise * 10 ** 1.2)
+    while True:
+        powers = np.zeros(4)
+        powers[port] = 7 / 16 - rng.uniform(0, 2e-4)
+        powers[rival] = 0.5 if rival > port else 0.375
+        rest = [p for p in range(4) if p not in (port, rival)]
+        share = rng.uniform(0.3, 0.7)
+        left = 1 - powers[port] - powers[rival]
+        powers[rest[0]], powers[rest[1]] = left * share, left * (1 - share)
+        v = np.sqrt(powers) * np.exp(2j * np.pi * rng.random(4))
+        channel = sigma * np.outer(st.unitary(rng, 8)[:, 0], v.conj())
+        beats = plain_group(channel, user, noise)
+        record = qm.process_group(qm.frame_groups(beats)[0], tau2, 6)
+        v_i, v_q = record["decomposition"].v_matrix()[port][record["order"][0]]
+        if not ENERGY_BOUNDARY - ENERGY_MARGIN <= v_i * v_i + v_q * v_q < ENERGY_BOUNDARY:
+            continue
+        rank, sri, _ = qm.choose_report(qm.user_restart(record))
+        raised = [list(row) for row in record["energies"]]
+        raised[0][port] += 1
+        _, raised_sri, _ = qm.choose_report(qm.user_restart(dict(record, energies=raised)))
+        if rank == 1 and raised_sri != sri:
+            return beats
+
+
+def near_tie_user(rng, user, tau2, count):
+    """count realistic groups of one user, with the header noise chosen so
+    that the two largest capacity sums differ by at most one LSB."""
+    while True:
+        noise = int(10 ** rng.uniform(3.0, 4.0))
+        res = [st.estimates(rng, realistic_channel(rng, noise), SELECTION_RES, noise)
+               for _ in range(count)]
+        flags = [(int(k == 0), int(k == count - 1)) for k in range(count)]
+        beats = []
+        for estimates, (first, last) in zip(res, flags):
+            beats += st.group_beats(estimates, user, noise, first, last)
+        records = [qm.process_group(group, tau2, 6) for group in qm.frame_groups(beats)]
+
+        # scan the header noise, which moves only the selection
+        for header_noise in range(max(1, noise // 4), min(0xFFFF, noise * 4), max(1, noise // 256)):
+            sums = [0, 0, 0, 0]
+            for record in records:
+                decomposition = record["decomposition"]
+                _, _, capacities, _ = qm.select(decomposition.norms, decomposition.v_matrix(),
+                                                record["exponent"], record["count"], header_noise)
+                sums = [min(qm.SUM_SATURATE, s + c) for s, c in zip(sums, qm.contributions(capacities))]
+            best, second = sorted(sums, reverse=True)[:2]
+            if best - second <= 1:
+                beats = []
+                for estimates, (first, last) in zip(res, flags):
+                    beats += st.group_beats(estimates, user, header_noise, first, last)
+                return beats
+
+
+def make_selection(rng):
+    case = Case(threshold=SELECTION_THRESHOLD, sweep_cap=6)
+    tau2 = qm.threshold_square(case.threshold)
+    noise = 20000
+    beats = []
+    user = 0
+
+    # unsorted orthogonal columns, stronger pair on engine 1
+    for snr_db in ([0, -3, 3, 1], [3, 0, 10, 8], [5, 6, 8, 12], [-2, 1, 4, 7],
+                   [8, 2, 12, 10], [1, 4, 2, 9], [6, 6, 9, 9], [-4, 0, 6, -1]):
+        beats += plain_group(orthogonal_columns(rng, snr_db, noise), user, noise)
+        user += 1
+
+    # two groups whose rank-2 and rank-3 energies sit on different ports
+    for first_db, second_db in (([20, 18, 3, -5], [-5, 3, 20, 18]),
+                                ([3, -5, 20, 18], [20, 18, -5, 3]),
+                                ([18, 3, 20, -5], [-5, 18, 3, 20]),
+                                ([14, 12, 2, -6], [-6, 2, 14, 12])):
+        beats += plain_group(orthogonal_columns(rng, first_db, noise), user, noise, 1, 0)
+        beats += plain_group(orthogonal_columns(rng, second_db, noise), user, noise, 0, 1)
+        user += 1
+
+    # weak column near the pass boundary
+    for _ in range(8):
+        beats += weak_pair_group(rng, user, tau2)
+        user += 1
+
+    # Put a leading-layer energy at a rounding step. Port 0 is left out:
+    # its V element of the leading column comes out in steps too coarse to
+    # land within the margin.
+    for port in range(1, 4):
+        for rival in range(4):
+            if rival != port:
+                beats += energy_boundary_group(rng, user, port, rival, tau2)
+                user += 1
+
+    # rank decisions near a tie
+    for count in (2, 3, 4, 5) * 4:
+        beats += near_tie_user(rng, user, tau2, count)
+        user += 1
+
+    case.case_value = user
+    case.add_segment(beats)
+    return case
+
+
+# One-sweep case
+
+def residual_after(phi, iteration):
+    """Angle left after the given iteration of the rotation by -phi."""
+    alpha = qm.wrap(-phi, 16)
+    if alpha > 16384:
+        alpha -= 16384
+    elif alpha < -16384:
+        alpha += 16384
+    for i in range(iteration + 1):
+        alpha = alpha - qm.ATAN[i] if alpha >= 0 else alpha + qm.ATAN[i]
+    return alpha
+
+
+def phase_edge_group(rng, user, engine, iteration, phis):
+    """A pair of equal, fully correlated weak columns on one engine and two
+    strong columns on the other. The pair's phase puts the residual after the
+    iteration 0 to 15 LSB above zero. The weak pair keeps shift 0, so the
+    column left over by the rotation, made only of rounding and angle error,
+    reaches S_4 through its norm."""
+    pair = (0, 1) if engine == 0 else (2, 3)
+    others = (2, 3) if engine == 0 else (0, 1)
+    while True:
+        target = phis[rng.integers(len(phis))]
+        psi = (target + rng.uniform(-1, 1)) * 2 * math.pi / 65536
+        basis = st.unitary(rng, 8)
+        columns = [None] * 4
+        columns[others[0]] = 18000.0 * basis[:, 0]
+        columns[others[1]] = 16000.0 * basis[:, 1]
+        columns[pair[0]] = 300.0 * basis[:, 2]
+        columns[pair[1]] = columns[pair[0]] * np.exp(1j * psi)
+        beats = plain_group(np.stack(columns, axis=1), user, 1)
+        phi, _, _, _, _, shift = first_test(beats, 0, *pair)
+        if shift == 0 and 0 <= residual_after(phi, iteration) < 16:
+            return beats
+
+
+def make_one_sweep(rng):
+    case = Case(threshold=0, sweep_cap=0, case_value=1)
+    beats = []
+    user = 0
+
+    # phase residual just above zero, three groups per iteration and engine
+    for iteration in range(2, 10):
+        phis = [phi for phi in range(-32768, 32768) if 0 <= residual_after(phi, iteration) < 16]
+        for engine in (0, 1):
+            for _ in range(3):
+                beats += phase_edge_group(rng, user, engine, iteration, phis)
+                user += 1
+
+    case.add_segment(beats)
+    return case
+
+
 CASES = (
     ("workload", make_workload),
     ("reset_clk", make_reset_clk),
@@ -272,6 +498,8 @@ CASES = (
     ("fullscale", make_fullscale),
     ("counters", make_counters),
     ("ingest48", make_ingest48),
+    ("selection", make_selection),
+    ("one_sweep", make_one_sweep),
 )
 
 

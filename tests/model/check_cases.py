@@ -8,6 +8,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import quoll_model as qm  # noqa: E402
+import make_cases  # noqa: E402
 
 COUNTER_NAMES = ("GROUPS_IN", "GROUPS_DROPPED", "MATRICES_DONE", "REPORTS_SENT", "CLOSED_USER_DROPS")
 
@@ -62,7 +63,7 @@ def check_case(directory):
 def main():
     cases_dir = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "tests", "cases")
     failed = 0
-    names = sorted(n for n in os.listdir(cases_dir) if os.path.isdir(os.path.join(cases_dir, n)))
+    names = [name for name, _ in make_cases.CASES]
     if not names:
         print("FAIL: no cases in %s" % cases_dir)
         sys.exit(1)
