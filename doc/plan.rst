@@ -140,7 +140,7 @@ matrix also gives its final norms, in column order: engine 0 gives columns 0
 and 1, engine 1 gives columns 2 and 3.
 
 When a matrix is done, the scheduler issues a drain read of words 4 and 5 of
-all four columns (two cycles at ``LANES = 2``), which carries the final V to
+all four columns (two cycles at either lane count), which carries the final V to
 the selection, and then frees the context. The final norms reach the selection at
 least two cycles before the first word of the drain read, because the
 selection needs the sorted order to pick V's leading columns. Each retired matrix has exactly

@@ -47,6 +47,12 @@ module capacity (
   reg [16:0] load_norm;
   reg [6:0]  load_shift;
 
+  reg        place_valid;
+  reg [1:0]  place_column;
+  reg [58:0] place_value;
+  reg        place_overflow;
+  reg [2:0]  place_fine;
+
   reg        select_valid;
   reg [29:0] select_value;
   reg        select_carry;
@@ -57,6 +63,9 @@ module capacity (
   reg [3:0]  sum_tag;
 
   reg [14:0] total;
+  reg        total_valid;
+  reg        total_last;
+  reg [1:0]  total_rank;
 
   // sorted columns, the fourth being the one left over
   wire [1:0] order0 = head_order[1:0];
@@ -91,7 +100,7 @@ module capacity (
         end
         LOAD: begin
           count <= count + 5'd1;
-          if (count == 5'd4) begin
+          if (count == 5'd5) begin
             state <= CHECK;
           end
         end
@@ -169,10 +178,28 @@ module capacity (
     endcase
   end
 
-  // Place a_n * 2^(s + 2E + 3) = 2N. Bits 58 to 31 start the remainder,
-  // bits 30 to 0 are shifted in, and anything above bit 58 saturates.
-  wire [80:0] numerator = {64'd0, load_norm} << load_shift;
-  wire        numerator_overflow = |numerator[80:59];
+  // Place a_n * 2^(s + 2E + 3) = 2N in two steps, by a multiple of 8 and
+  // then by the rest. Bits 58 to 31 start the remainder, bits 30 to 0 are
+  // shifted in, and anything above bit 58 saturates.
+  wire [80:0] coarse = {64'd0, load_norm} << {load_shift[6:3], 3'b000};
+
+  always @(posedge clk) begin
+    if (rst) begin
+      place_valid <= 1'b0;
+    end else begin
+      place_valid <= load_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    place_column <= load_column;
+    place_value <= coarse[58:0];
+    place_overflow <= |coarse[80:59];
+    place_fine <= load_shift[2:0];
+  end
+
+  wire [65:0] numerator = {7'd0, place_value} << place_fine;
+  wire        numerator_overflow = place_overflow || (|numerator[65:59]);
 
   // four dividers, one per column
   wire        check = (state == CHECK);
@@ -188,7 +215,7 @@ module capacity (
 
   snr_divider u_divider0 (
     .clk          (clk),
-    .load         (load_valid && (load_column == 2'd0)),
+    .load         (place_valid && (place_column == 2'd0)),
     .load_high    (numerator[58:31]),
     .load_low     (numerator[30:0]),
     .load_overflow(numerator_overflow),
@@ -201,7 +228,7 @@ module capacity (
 
   snr_divider u_divider1 (
     .clk          (clk),
-    .load         (load_valid && (load_column == 2'd1)),
+    .load         (place_valid && (place_column == 2'd1)),
     .load_high    (numerator[58:31]),
     .load_low     (numerator[30:0]),
     .load_overflow(numerator_overflow),
@@ -214,7 +241,7 @@ module capacity (
 
   snr_divider u_divider2 (
     .clk          (clk),
-    .load         (load_valid && (load_column == 2'd2)),
+    .load         (place_valid && (place_column == 2'd2)),
     .load_high    (numerator[58:31]),
     .load_low     (numerator[30:0]),
     .load_overflow(numerator_overflow),
@@ -227,7 +254,7 @@ module capacity (
 
   snr_divider u_divider3 (
     .clk          (clk),
-    .load         (load_valid && (load_column == 2'd3)),
+    .load         (place_valid && (place_column == 2'd3)),
     .load_high    (numerator[58:31]),
     .load_low     (numerator[30:0]),
     .load_overflow(numerator_overflow),
@@ -408,16 +435,29 @@ module capacity (
     .out_tag  (term_tag)
   );
 
-  // sum the layers of each rank and round to Q13.3
-  wire [14:0] total_next = (term_tag[1] ? 15'd0 : total) + {2'b00, term_value};
-  wire [15:0] rounded = {1'b0, total_next} + 16'd16;
+  // sum the layers of each rank
+  always @(posedge clk) begin
+    if (rst) begin
+      total_valid <= 1'b0;
+    end else begin
+      total_valid <= term_valid;
+    end
+  end
 
   always @(posedge clk) begin
+    total_last <= term_tag[0];
+    total_rank <= term_tag[3:2];
     if (term_valid) begin
-      total <= total_next;
+      total <= (term_tag[1] ? 15'd0 : total) + {2'b00, term_value};
     end
-    if (term_valid && term_tag[0]) begin
-      case (term_tag[3:2])
+  end
+
+  // round each rank's sum to Q13.3
+  wire [15:0] rounded = {1'b0, total} + 16'd16;
+
+  always @(posedge clk) begin
+    if (total_valid && total_last) begin
+      case (total_rank)
         2'd0: contribution1 <= rounded[14:5];
         2'd1: contribution2 <= rounded[14:5];
         2'd2: contribution3 <= rounded[14:5];
@@ -432,7 +472,7 @@ module capacity (
       capacity_valid <= 1'b0;
     end else if (retire) begin
       capacity_valid <= 1'b0;
-    end else if (term_valid && term_tag[0] && (term_tag[3:2] == 2'd3)) begin
+    end else if (total_valid && total_last && (total_rank == 2'd3)) begin
       capacity_valid <= 1'b1;
     end
   end

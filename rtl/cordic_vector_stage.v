@@ -16,9 +16,9 @@ module cordic_vector_stage #(
 );
 
   function integer arctangent;
-    input integer index;
+    input integer iteration;
     begin
-      case (index)
+      case (iteration)
         0:       arctangent = 8192;
         1:       arctangent = 4836;
         2:       arctangent = 2555;

@@ -14,19 +14,19 @@ module port_energy (
   output reg         energy_valid,
   output reg  [3:0]  energy_index,
   output reg         energy_word,
-  output wire [45:0] energy
+  output reg  [45:0] energy
 );
 
-  reg         pick_valid;
-  reg  [3:0]  pick_index;
-  reg         pick_word;
+  reg          pick_valid;
+  reg  [3:0]   pick_index;
+  reg          pick_word;
   reg  [191:0] picked;
 
-  reg         part_valid;
-  reg  [3:0]  part_index;
-  reg         part_word;
+  reg          square_valid;
+  reg  [3:0]   square_index;
+  reg          square_word;
 
-  wire [191:0] squares;
+  wire [383:0] squares;
 
   // element of one row of a sorted column
   function [31:0] element_of;
@@ -38,10 +38,19 @@ module port_energy (
     end
   endfunction
 
+  // magnitudes of I and Q, 32768 included
+  function [31:0] magnitudes;
+    input [31:0] element;
+    begin
+      magnitudes[15:0] = element[15] ? 16'd0 - element[15:0] : element[15:0];
+      magnitudes[31:16] = element[31] ? 16'd0 - element[31:16] : element[31:16];
+    end
+  endfunction
+
   wire [255:0] columns = {drain_col3, drain_col2, drain_col1, drain_col0};
 
-  // Pick the three leading columns of both rows. Element 3h + i is row h,
-  // layer i.
+  // Pick the three leading columns of both rows, as magnitudes. Element
+  // 3h + i is row h, layer i.
   always @(posedge clk) begin
     if (rst) begin
       pick_valid <= 1'b0;
@@ -53,89 +62,143 @@ module port_energy (
   always @(posedge clk) begin
     pick_index <= drain_index;
     pick_word <= drain_word;
-    picked[31:0] <= element_of(drain_order[1:0], 1'b0, columns);
-    picked[63:32] <= element_of(drain_order[3:2], 1'b0, columns);
-    picked[95:64] <= element_of(drain_order[5:4], 1'b0, columns);
-    picked[127:96] <= element_of(drain_order[1:0], 1'b1, columns);
-    picked[159:128] <= element_of(drain_order[3:2], 1'b1, columns);
-    picked[191:160] <= element_of(drain_order[5:4], 1'b1, columns);
+    picked[31:0] <= magnitudes(element_of(drain_order[1:0], 1'b0, columns));
+    picked[63:32] <= magnitudes(element_of(drain_order[3:2], 1'b0, columns));
+    picked[95:64] <= magnitudes(element_of(drain_order[5:4], 1'b0, columns));
+    picked[127:96] <= magnitudes(element_of(drain_order[1:0], 1'b1, columns));
+    picked[159:128] <= magnitudes(element_of(drain_order[3:2], 1'b1, columns));
+    picked[191:160] <= magnitudes(element_of(drain_order[5:4], 1'b1, columns));
   end
 
-  // Square in two halves. With v = 256 h + l, h signed and l unsigned,
-  // |v|^2 = 2^16 (h_I^2 + h_Q^2) + 2^9 (h_I l_I + h_Q l_Q) + (l_I^2 + l_Q^2),
-  // which splits the 16-bit squares across two stages.
+  // follow the squares
   always @(posedge clk) begin
     if (rst) begin
-      part_valid <= 1'b0;
+      square_valid <= 1'b0;
     end else begin
-      part_valid <= pick_valid;
+      square_valid <= pick_valid;
     end
   end
 
   always @(posedge clk) begin
-    part_index <= pick_index;
-    part_word <= pick_word;
+    square_index <= pick_index;
+    square_word <= pick_word;
   end
 
+  // Square both magnitudes as a sum of folded partial products, one row
+  // per bit, a_k (2^2k + sum over j > k of a_j 2^(k+j+1)), and keep the sum
+  // in carry-save form. All rows are positive and I^2 + Q^2 is at most
+  // 2^31, so no carry is lost at the top.
+  function [31:0] folded_row;
+    input [15:0]  value;
+    input integer k;
+    begin
+      folded_row = value[k] ? ((({16'd0, value} >> (k + 1)) << (2 * k + 2)) | (32'd1 << (2 * k))) : 32'd0;
+    end
+  endfunction
+
   genvar e;
+  genvar k;
   generate
     for (e = 0; e < 6; e = e + 1) begin : g_element
-      wire signed [7:0]  high_i = picked[32 * e + 15 -: 8];
-      wire signed [7:0]  high_q = picked[32 * e + 31 -: 8];
-      wire        [7:0]  low_i = picked[32 * e +: 8];
-      wire        [7:0]  low_q = picked[32 * e + 16 +: 8];
-      wire signed [15:0] high_i_square = high_i * high_i;
-      wire signed [15:0] high_q_square = high_q * high_q;
-      wire signed [16:0] cross_i = high_i * $signed({1'b0, low_i});
-      wire signed [16:0] cross_q = high_q * $signed({1'b0, low_q});
-      reg         [15:0] part_high;
-      reg         [16:0] part_cross;
-      reg         [16:0] part_low;
-      reg         [31:0] square;
+      wire [1023:0] rows;
+      wire [31:0]   row_sum;
+      wire [31:0]   row_carry;
+      reg  [31:0]   square_sum;
+      reg  [31:0]   square_carry;
 
-      always @(posedge clk) begin
-        part_high <= high_i_square + high_q_square;
-        part_cross <= cross_i + cross_q;
-        part_low <= low_i * low_i + low_q * low_q;
+      for (k = 0; k < 16; k = k + 1) begin : g_row
+        assign rows[32 * k +: 32] = folded_row(picked[32 * e +: 16], k);
+        assign rows[32 * (k + 16) +: 32] = folded_row(picked[32 * e + 16 +: 16], k);
       end
 
-      // join the halves
-      wire [33:0] joined = {2'b00, part_high, 16'd0}
-                         + {{8{part_cross[16]}}, part_cross, 9'd0}
-                         + {17'd0, part_low};
+      carry_save_tree #(
+        .ROWS (32),
+        .WIDTH(32)
+      ) u_square (
+        .rows (rows),
+        .sum  (row_sum),
+        .carry(row_carry)
+      );
 
       always @(posedge clk) begin
-        square <= joined[31:0];
+        square_sum <= row_sum;
+        square_carry <= row_carry;
       end
 
-      assign squares[32 * e +: 32] = square;
+      assign squares[64 * e +: 64] = {square_carry, square_sum};
     end
   endgenerate
+
+  // Sum the leading squares of each row and round to Q0.3. The sums carry
+  // the rounding half, 2^24, so the energies are their top bits.
+  localparam [32:0] HALF = 33'h100_0000;
+
+  function [32:0] widen;
+    input [383:0]  parts;
+    input integer  index;
+    begin
+      widen = {1'b0, parts[32 * index +: 32]};
+    end
+  endfunction
+
+  wire [32:0] rank_sum [0:5];
+  wire [32:0] rank_carry [0:5];
+
+  genvar p;
+  generate
+    for (p = 0; p < 2; p = p + 1) begin : g_port
+      carry_save_tree #(
+        .ROWS (3),
+        .WIDTH(33)
+      ) u_rank1 (
+        .rows ({HALF, widen(squares, 6 * p + 1), widen(squares, 6 * p)}),
+        .sum  (rank_sum[3 * p]),
+        .carry(rank_carry[3 * p])
+      );
+
+      carry_save_tree #(
+        .ROWS (5),
+        .WIDTH(33)
+      ) u_rank2 (
+        .rows ({HALF, widen(squares, 6 * p + 3), widen(squares, 6 * p + 2),
+                widen(squares, 6 * p + 1), widen(squares, 6 * p)}),
+        .sum  (rank_sum[3 * p + 1]),
+        .carry(rank_carry[3 * p + 1])
+      );
+
+      carry_save_tree #(
+        .ROWS (7),
+        .WIDTH(33)
+      ) u_rank3 (
+        .rows ({HALF, widen(squares, 6 * p + 5), widen(squares, 6 * p + 4), widen(squares, 6 * p + 3),
+                widen(squares, 6 * p + 2), widen(squares, 6 * p + 1), widen(squares, 6 * p)}),
+        .sum  (rank_sum[3 * p + 2]),
+        .carry(rank_carry[3 * p + 2])
+      );
+    end
+  endgenerate
+
+  wire [32:0] low_rank1 = rank_sum[0] + rank_carry[0];
+  wire [32:0] low_rank2 = rank_sum[1] + rank_carry[1];
+  wire [32:0] low_rank3 = rank_sum[2] + rank_carry[2];
+  wire [32:0] high_rank1 = rank_sum[3] + rank_carry[3];
+  wire [32:0] high_rank2 = rank_sum[4] + rank_carry[4];
+  wire [32:0] high_rank3 = rank_sum[5] + rank_carry[5];
 
   always @(posedge clk) begin
     if (rst) begin
       energy_valid <= 1'b0;
     end else begin
-      energy_valid <= part_valid;
+      energy_valid <= square_valid;
     end
   end
 
   always @(posedge clk) begin
-    energy_index <= part_index;
-    energy_word <= part_word;
+    energy_index <= square_index;
+    energy_word <= square_word;
+    energy <= {high_rank3[32:25], low_rank3[32:25],
+               high_rank2[32:25], low_rank2[32:25],
+               high_rank1[31:25], low_rank1[31:25]};
   end
-
-  // Sum the leading squares of each row and round to Q0.3. The sums carry
-  // the rounding half, 2^24, so the energies are their top bits.
-  wire [32:0] low_rank1 = {1'b0, squares[31:0]} + 33'h100_0000;
-  wire [32:0] low_rank2 = {1'b0, squares[31:0]} + {1'b0, squares[63:32]} + 33'h100_0000;
-  wire [32:0] low_rank3 = {1'b0, squares[31:0]} + {1'b0, squares[63:32]} + {1'b0, squares[95:64]} + 33'h100_0000;
-  wire [32:0] high_rank1 = {1'b0, squares[127:96]} + 33'h100_0000;
-  wire [32:0] high_rank2 = {1'b0, squares[127:96]} + {1'b0, squares[159:128]} + 33'h100_0000;
-  wire [32:0] high_rank3 = {1'b0, squares[127:96]} + {1'b0, squares[159:128]} + {1'b0, squares[191:160]} + 33'h100_0000;
-
-  assign energy = {high_rank3[32:25], low_rank3[32:25],
-                   high_rank2[32:25], low_rank2[32:25],
-                   high_rank1[31:25], low_rank1[31:25]};
 
 endmodule

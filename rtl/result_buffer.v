@@ -105,6 +105,12 @@ module result_buffer (
     .order      (order_columns)
   );
 
+  // Look up the sorted columns of a drained entry. The order written in
+  // this cycle is passed straight on, so a V word may follow its norms by
+  // two cycles.
+  wire        order_bypass = order_valid && (order_index == drain_index);
+  wire [5:0]  drain_order = order_bypass ? order_columns : order[drain_index];
+
   // energies from the drained V
   wire        energy_valid;
   wire [3:0]  energy_index;
@@ -121,7 +127,7 @@ module result_buffer (
     .drain_col1  (drain_col1),
     .drain_col2  (drain_col2),
     .drain_col3  (drain_col3),
-    .drain_order (order[drain_index]),
+    .drain_order (drain_order),
     .energy_valid(energy_valid),
     .energy_index(energy_index),
     .energy_word (energy_word),
@@ -221,7 +227,7 @@ module result_buffer (
       if (reserve) assert (reserve_index < 4'd10 && !reserved[reserve_index]) else $error("selection: entry %0d reserved twice", reserve_index);
       if (fin_valid) assert (reserved[fin_index] && !fin_empty) else $error("selection: norms for entry %0d, which is free or empty", fin_index);
       if (drain_valid) assert (reserved[drain_index] && !drain_empty) else $error("selection: V word for entry %0d, which is free or empty", drain_index);
-      if (drain_valid) assert (sorted[drain_index]) else $error("selection: V word for entry %0d before its norms were sorted", drain_index);
+      if (drain_valid) assert (sorted[drain_index] || order_bypass) else $error("selection: V word for entry %0d before its norms were sorted", drain_index);
       if (order_valid) assert (!sorted[order_index] && !order_empty) else $error("selection: second set of norms for entry %0d", order_index);
       if (energy_valid && !energy_word) assert (!low_done[energy_index] && !energy_empty) else $error("selection: second V word 4 for entry %0d", energy_index);
       if (energy_valid && energy_word) assert (!high_done[energy_index] && !energy_empty) else $error("selection: second V word 5 for entry %0d", energy_index);

@@ -16,11 +16,14 @@ module snr_divider (
   reg [27:0] remainder;
   reg [30:0] low;
 
-  // The check cycle compares the loaded high part itself with the divisor,
-  // so the same subtractor finds a quotient of 2^31 or more.
-  wire [28:0] operand = check ? {1'b0, remainder} : {remainder, low[30]};
+  // trial subtraction
+  wire [28:0] operand = {remainder, low[30]};
   wire [29:0] trial = {1'b0, operand} - {2'b00, divisor};
   wire        fits = !trial[29];
+
+  // A loaded high part at or above the divisor means a quotient of 2^31 or
+  // more.
+  wire        too_large = remainder >= divisor;
 
   always @(posedge clk) begin
     if (load) begin
@@ -28,7 +31,7 @@ module snr_divider (
       low <= load_low;
       saturated <= load_overflow;
     end else if (check) begin
-      saturated <= saturated | fits;
+      saturated <= saturated | too_large;
     end else if (step) begin
       remainder <= fits ? trial[27:0] : operand[27:0];
       low <= {low[29:0], fits};

@@ -36,12 +36,16 @@ module user_accumulator (
   localparam RANK1   = 4'd4;
   localparam RANK2   = 4'd5;
   localparam RANK3   = 4'd6;
-  localparam FOLD    = 4'd7;
+  localparam PACK3   = 4'd7;
   localparam WRITE1  = 4'd8;
   localparam FINISH  = 4'd9;
 
   reg [3:0]   state;
   reg [127:0] open_flags;
+  reg [6:0]   user;
+  reg         first;
+  reg         last;
+  reg         empty;
   reg         was_open;
   reg [63:0]  sums;
   reg [63:0]  fields;
@@ -60,9 +64,9 @@ module user_accumulator (
 
   // An entry of a closed user without the first-group flag is dropped, and
   // an empty entry of an open user leaves the user store as it is.
-  wire dropped = !was_open && !head_first;
-  wire writes = !dropped && !(head_empty && !head_first);
-  wire reports = !dropped && head_last;
+  wire dropped = !was_open && !first;
+  wire writes = !dropped && !(empty && !first);
+  wire reports = !dropped && last;
   wire report_blocked = reports && report_valid;
 
   // step through one entry
@@ -97,13 +101,19 @@ module user_accumulator (
 
   assign store_ce = (state == READ0) || (state == READ1) || write0 || write1;
   assign store_we = write0 || write1;
-  assign store_addr = {head_user, (state == READ1) || (state == WRITE1)};
+  assign store_addr = {(state == READ0) ? head_user : user, (state == READ1) || (state == WRITE1)};
   assign store_wdata = write1 ? fields : sums;
 
-  // look up the open flag
+  // take the header and look up the open flag
   always @(posedge clk) begin
     if (state == READ0) begin
-      was_open <= open_flags[head_user];
+      user <= head_user;
+      first <= head_first;
+      last <= head_last;
+      empty <= head_empty;
+    end
+    if (state == READ1) begin
+      was_open <= open_flags[user];
     end
   end
 
@@ -113,10 +123,10 @@ module user_accumulator (
     input [15:0] old;
     input [9:0]  contribution;
     input        restart;
-    input        empty;
+    input        absent;
     reg   [16:0] total;
     begin
-      total = (restart ? 17'd0 : {1'b0, old}) + (empty ? 17'd0 : {7'd0, contribution});
+      total = (restart ? 17'd0 : {1'b0, old}) + (absent ? 17'd0 : {7'd0, contribution});
       add_sum = total[16] ? 16'hFFFF : total[15:0];
     end
   endfunction
@@ -125,10 +135,10 @@ module user_accumulator (
     if (state == READ1) begin
       sums <= store_rdata;
     end else if (state == TAKE) begin
-      sums[15:0] <= add_sum(sums[15:0], contribution1, head_first, head_empty);
-      sums[31:16] <= add_sum(sums[31:16], contribution2, head_first, head_empty);
-      sums[47:32] <= add_sum(sums[47:32], contribution3, head_first, head_empty);
-      sums[63:48] <= add_sum(sums[63:48], contribution4, head_first, head_empty);
+      sums[15:0] <= add_sum(sums[15:0], contribution1, first, empty);
+      sums[31:16] <= add_sum(sums[31:16], contribution2, first, empty);
+      sums[47:32] <= add_sum(sums[47:32], contribution3, first, empty);
+      sums[63:48] <= add_sum(sums[63:48], contribution4, first, empty);
     end
   end
 
@@ -176,25 +186,27 @@ module user_accumulator (
     input [3:0] mantissa;
     input [7:0] energy;
     input       restart;
-    input       empty;
+    input       absent;
     reg   [10:0] stored;
     begin
       stored = {7'd0, mantissa} << exponent;
-      add_energy = (restart ? 12'd0 : {1'b0, stored}) + (empty ? 12'd0 : {4'd0, energy});
+      add_energy = (restart ? 12'd0 : {1'b0, stored}) + (absent ? 12'd0 : {4'd0, energy});
     end
   endfunction
 
   always @(posedge clk) begin
     if ((state == RANK1) || (state == RANK2) || (state == RANK3)) begin
-      total0 <= add_energy(fold_field[18:16], fold_field[3:0], fold_energy[7:0], head_first, head_empty);
-      total1 <= add_energy(fold_field[18:16], fold_field[7:4], fold_energy[15:8], head_first, head_empty);
-      total2 <= add_energy(fold_field[18:16], fold_field[11:8], fold_energy[23:16], head_first, head_empty);
-      total3 <= add_energy(fold_field[18:16], fold_field[15:12], fold_energy[31:24], head_first, head_empty);
+      total0 <= add_energy(fold_field[18:16], fold_field[3:0], fold_energy[7:0], first, empty);
+      total1 <= add_energy(fold_field[18:16], fold_field[7:4], fold_energy[15:8], first, empty);
+      total2 <= add_energy(fold_field[18:16], fold_field[11:8], fold_energy[23:16], first, empty);
+      total3 <= add_energy(fold_field[18:16], fold_field[15:12], fold_energy[31:24], first, empty);
     end
   end
 
   // Store the totals with the smallest exponent for which every rounded
-  // mantissa is 15 or less, and limit them to 15 at exponent 7.
+  // mantissa is 15 or less, and limit them to 15 at exponent 7. A total
+  // rounds to 15 or less at exponent e when it is at most 15.5 * 2^e - 1,
+  // or 15 at exponent 0.
   function fits;
     input [11:0] total;
     input [2:0]  exponent;
@@ -233,8 +245,8 @@ module user_accumulator (
 
   // count the group
   wire [6:0] groups = fields[63:57];
-  wire [6:0] groups_next = head_first ? {6'd0, !head_empty} :
-                           (head_empty || (groups == 7'd127)) ? groups : groups + 7'd1;
+  wire [6:0] groups_next = first ? {6'd0, !empty} :
+                           (empty || (groups == 7'd127)) ? groups : groups + 7'd1;
 
   always @(posedge clk) begin
     if (state == TAKE) begin
@@ -249,7 +261,7 @@ module user_accumulator (
       if (state == RANK3) begin
         fields[37:19] <= folded;
       end
-      if (state == FOLD) begin
+      if (state == PACK3) begin
         fields[56:38] <= folded;
       end
     end
@@ -303,7 +315,7 @@ module user_accumulator (
 
   always @(posedge clk) begin
     if (send) begin
-      report_user <= head_user;
+      report_user <= user;
       report_rank <= {1'b0, rank} + 3'd1;
       report_sri <= sri;
       report_groups <= groups;
@@ -320,7 +332,7 @@ module user_accumulator (
     if (rst) begin
       open_flags <= 128'd0;
     end else if (retire && !dropped) begin
-      open_flags[head_user] <= !head_last;
+      open_flags[user] <= !last;
     end
   end
 

@@ -35,13 +35,14 @@ run() {
 
 # name, case, plusargs
 RUNS="
-random_slow      random       +seed=1 +gap=12 +fin_rate=10 +ready=1
+random_slow      random       +seed=1 +gap=150 +fin_rate=3 +ready=1
 random_fast      random       +seed=2 +gap=0 +fin_rate=100 +ready=1
 random_held      random       +seed=3 +gap=2 +fin_rate=40 +ready=2 +hold=3000
 empty_flags      empty_flags  +seed=4 +gap=3 +fin_rate=50 +ready=0
 closed_drop      closed_drop  +seed=5 +gap=0 +fin_rate=50 +ready=1
 restart          restart      +seed=6 +gap=1 +fin_rate=30 +ready=0
 full_scale       full_scale   +seed=7 +gap=0 +fin_rate=100 +ready=0
+saturation       saturation   +seed=12 +gap=1 +fin_rate=60 +ready=1
 sri_held         sri          +seed=8 +gap=0 +fin_rate=20 +ready=2 +hold=200
 burst            burst        +seed=9 +gap=0 +fin_rate=100 +ready=0
 reset            reset        +seed=10 +gap=2 +fin_rate=40 +ready=1 +reset_after=5
@@ -84,7 +85,7 @@ done <<< "$RUNS"
 for corrupt in capacity energy; do
   python3 tests/unit/selection_cases.py "$BUILD/wrong_$corrupt" --only random --corrupt "$corrupt" > /dev/null || exit 1
   log=$BUILD/wrong_$corrupt.log
-  if run "$log" +cases="$BUILD/wrong_$corrupt/random" +seed=1 +gap=12 +fin_rate=10 +ready=1; then
+  if run "$log" +cases="$BUILD/wrong_$corrupt/random" +seed=1 +gap=150 +fin_rate=3 +ready=1; then
     fail "random passed with a wrong $corrupt expectation"
   else
     echo "  random: fails on a wrong $corrupt expectation: $(grep -m1 -o "FAIL at .*" "$log")"

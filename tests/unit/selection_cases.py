@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Selection unit cases from the bit-exact model.
-
-Each case is a list of result-buffer entries in sequence order, with the
-reports, the user-store image and the counts that the model gives for them.
-"""
+"""Selection unit cases from the bit-exact model"""
 
 import argparse
 import math
@@ -182,6 +178,14 @@ def case_full_scale(rng):
     return entries
 
 
+def case_saturation(rng):
+    """150 groups of one user at full scale with the largest V elements, so
+    that G, the capacity sums and the energy fields all saturate."""
+    big = dict(count=1, noise=1, exponent=15, norms=(((1 << 17) - 1, 31),) * 4)
+    corner = [[(-32768, -32768) if (r + c) % 2 else (32767, 32767) for c in range(4)] for r in range(4)]
+    return [entry(12, g == 0, g == 149, v=corner, **big) for g in range(150)]
+
+
 def snr_norm(snr):
     """a_n with s = 5, E = 0, n = 1 and noise 1024, so y = 1024 * snr."""
     return (int(round(snr * (1 << 13))), 5)
@@ -221,6 +225,7 @@ CASES = {
     "closed_drop": case_closed_drop,
     "restart": case_restart,
     "full_scale": case_full_scale,
+    "saturation": case_saturation,
     "sri": case_sri,
     "burst": case_burst,
 }
@@ -362,6 +367,13 @@ def describe(name, segments):
         assert max(sums) < model.SUM_SATURATE and groups == 68, (sums, groups)
         print("  full_scale: S_1..S_4 = %s after %d groups, worst case %d of %d" %
               (sums, groups, max(sums), model.SUM_SATURATE))
+    if name == "saturation":
+        state = store.state[12]
+        report = decoded[-1]
+        assert state["groups"] == 127 and state["sums"][2:] == [65535, 65535], state
+        assert report["rank"] == 3 and report["sri"] == 0b0111, report
+        print("  saturation: G %d, S_1..S_4 = %s, fields %s, rank %d, SRI %s" %
+              (state["groups"], state["sums"], state["fields"], report["rank"], format(report["sri"], "04b")))
     if name == "empty_flags":
         assert decoded[1]["rank"] == 1 and decoded[1]["sri"] == 1 and decoded[1]["groups"] == 0
         assert drops == 1

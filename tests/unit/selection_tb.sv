@@ -258,7 +258,7 @@ module selection_tb;
   end
 
   // Finish matrices in random order: the norms first, then both V words
-  // three or more cycles later, as the scheduler sends them.
+  // two or more cycles later. The scheduler leaves three.
   always @(posedge clk) begin
     fin_valid <= 1'b0;
     if (running && !rst && pool_count > 0 && chance(fin_rate)) begin
@@ -283,7 +283,7 @@ module selection_tb;
         early_drain = number;
       end else begin
         queue_entry[queue_tail % QUEUE] = number;
-        queue_due[queue_tail % QUEUE] = cycle + 3 + next_random() % 4;
+        queue_due[queue_tail % QUEUE] = cycle + 2 + next_random() % 5;
         queue_tail = queue_tail + 1;
       end
     end else if (running && !rst && inject == 1 && fins_sent == 5) begin
