@@ -527,5 +527,115 @@ enable on ``scan_en``.
 Physical plan
 -------------
 
-The sections below are completed from the first synthesis and placement; the
-figures are those of the runs named in ``runs/``.
+Outline
+~~~~~~~
+
+The outline is sized from the first synthesis at ``LANES = 1``. Its cells
+take 24,671 um2 with every flop counted at the size of its scan twin, and
+the nine SRAMs 4,448 um2. At 46% starting utilization the core needs
+63,300 um2, and with width 1.25 times height the die is 283.5 x 226.8 um
+(core 281.3 x 224.6 um). The flow derives these figures again from each
+netlist, so the outline follows the RTL until it is frozen.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan follows the data flow from west to east. The positions below
+are those of the first placement at ``LANES = 1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Region
+     - x (um)
+     - Contents
+   * - ingest
+     - 0 to 17, and the rows above and below the port buffers
+     - ``ce_`` pins, accumulators, normalizer
+   * - port buffers
+     - 17 to 51
+     - four ``fakeram_256x64`` in a 2x2 block, back to back: the west pair
+       at R0 with pins facing ingest, the east pair at MY with pins facing
+       the loader
+   * - loader
+     - 51 to 70
+     - one band of rows
+   * - column store
+     - 70 to 78
+     - four ``fakeregfile_64x64`` stacked at MY, pins facing east, centred
+       on the keep-out row
+   * - central network
+     - 78 to 265
+     - crossbars, both pair engines, angle unit and scheduler, placed by
+       the timing-driven placer around the keep-out
+   * - selection
+     - 265 to 283
+     - ``u_user_store`` at R0 on the east edge, pins facing west, with the
+       selection logic, the CSR and the ``rpt_`` and ``axil_`` pins
+
+The sensor keep-out is 20 x 20 um centred at (170.1, 102.1) um, 60% of the
+width and 45% of the height. It is a hard placement blockage with routing
+blockages on M1 to M4, and rows that touch it are cut so that no rail runs
+under it. Bands of rows beside a macro are at least 14 um wide or absent,
+and every macro keeps a 2 um halo. Signals route on M2 to M7.
+
+Pins follow the edges of the specification: ``ce_`` on the west edge,
+``rpt_`` and ``axil_`` on the east edge clear of the user store, and clocks,
+resets and scan on the south edge with ``clk`` and ``cfg_clk`` at its
+middle. The pin order is ``flow/quoll_svd.pins``.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Direction
+   * - M1, M2
+     - rails
+     - 0.54 (row)
+     - horizontal
+   * - M5
+     - 0.12
+     - 5.4
+     - vertical
+   * - M6
+     - 0.288
+     - 5.4
+     - horizontal
+   * - M7 (supply pins)
+     - 0.544
+     - 5.4
+     - vertical
+
+The grid is sized for 1.0% of static drop per rail with feeds where the M7
+straps cross the SoC's M8 straps, taken as 20 um apart. On uniform load the
+hand estimate is 1.86 mV (0.27%), and the M7 straps dominate. Over the SRAMs
+a macro grid adds M5 straps at 2.16 um, which land on the macros' M4 supply
+pins. M6 to M7 vias use a cut pitch of 78 nm, because the kit's default
+arrays break the via spacing rule. Sign-off's drop check with the
+workload's activity has not been run yet.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` and ``cfg_clk`` enter at the middle of the south edge. The ``clk``
+tree is built for the registers with M5 wire estimates, and the SRAM clock
+pins are disconnected before the tree is built and joined to it afterwards,
+so that the macros do not form a tree of their own. The ``cfg_clk`` tree's
+insertion delay is matched to the ``clk`` tree's within 30 ps. The plan is
+30 ps of skew or less and 320 ps of insertion delay or less at the slow
+corner. The tree is not built yet.
+
+Scan
+~~~~
+
+Every flop except the reset synchronizers is replaced by its scan twin
+after synthesis (``SDFHx1``, whose only output is inverted, so the chains
+invert). Sixteen chains of balanced length are stitched by placement, with
+the ``cfg_clk`` flops in chains of their own. The clock gates' test enable
+is ``scan_en``. The swap is in the flow; the chains are not stitched yet.
