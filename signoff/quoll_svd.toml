@@ -46,8 +46,6 @@ sources.VDD = [
   ["M7", 4.780, 166.080],
   ["M7", 4.780, 186.080],
   ["M7", 4.780, 206.080],
-  ["M7", 4.780, 226.080],
-  ["M7", 4.780, 246.080],
   ["M7", 10.180, 6.080],
   ["M7", 10.180, 26.080],
   ["M7", 10.180, 46.080],
@@ -59,8 +57,6 @@ sources.VDD = [
   ["M7", 10.180, 166.080],
   ["M7", 10.180, 186.080],
   ["M7", 10.180, 206.080],
-  ["M7", 10.180, 226.080],
-  ["M7", 10.180, 246.080],
   ["M7", 15.580, 6.080],
   ["M7", 15.580, 26.080],
   ["M7", 15.580, 46.080],
@@ -72,8 +68,6 @@ sources.VDD = [
   ["M7", 15.580, 166.080],
   ["M7", 15.580, 186.080],
   ["M7", 15.580, 206.080],
-  ["M7", 15.580, 226.080],
-  ["M7", 15.580, 246.080],
   ["M7", 20.980, 6.080],
   ["M7", 20.980, 26.080],
   ["M7", 20.980, 46.080],
@@ -85,8 +79,6 @@ sources.VDD = [
   ["M7", 20.980, 166.080],
   ["M7", 20.980, 186.080],
   ["M7", 20.980, 206.080],
-  ["M7", 20.980, 226.080],
-  ["M7", 20.980, 246.080],
   ["M7", 26.380, 6.080],
   ["M7", 26.380, 26.080],
   ["M7", 26.380, 46.080],
@@ -98,8 +90,6 @@ sources.VDD = [
   ["M7", 26.380, 166.080],
   ["M7", 26.380, 186.080],
   ["M7", 26.380, 206.080],
-  ["M7", 26.380, 226.080],
-  ["M7", 26.380, 246.080],
   ["M7", 31.780, 6.080],
   ["M7", 31.780, 26.080],
   ["M7", 31.780, 46.080],
@@ -111,8 +101,6 @@ sources.VDD = [
   ["M7", 31.780, 166.080],
   ["M7", 31.780, 186.080],
   ["M7", 31.780, 206.080],
-  ["M7", 31.780, 226.080],
-  ["M7", 31.780, 246.080],
   ["M7", 37.180, 6.080],
   ["M7", 37.180, 26.080],
   ["M7", 37.180, 46.080],
@@ -124,8 +112,6 @@ sources.VDD = [
   ["M7", 37.180, 166.080],
   ["M7", 37.180, 186.080],
   ["M7", 37.180, 206.080],
-  ["M7", 37.180, 226.080],
-  ["M7", 37.180, 246.080],
   ["M7", 42.580, 6.080],
   ["M7", 42.580, 26.080],
   ["M7", 42.580, 46.080],
@@ -137,8 +123,6 @@ sources.VDD = [
   ["M7", 42.580, 166.080],
   ["M7", 42.580, 186.080],
   ["M7", 42.580, 206.080],
-  ["M7", 42.580, 226.080],
-  ["M7", 42.580, 246.080],
   ["M7", 47.980, 6.080],
   ["M7", 47.980, 26.080],
   ["M7", 47.980, 46.080],
@@ -150,8 +134,6 @@ sources.VDD = [
   ["M7", 47.980, 166.080],
   ["M7", 47.980, 186.080],
   ["M7", 47.980, 206.080],
-  ["M7", 47.980, 226.080],
-  ["M7", 47.980, 246.080],
   ["M7", 53.380, 6.080],
   ["M7", 53.380, 26.080],
   ["M7", 53.380, 46.080],
@@ -163,8 +145,6 @@ sources.VDD = [
   ["M7", 53.380, 166.080],
   ["M7", 53.380, 186.080],
   ["M7", 53.380, 206.080],
-  ["M7", 53.380, 226.080],
-  ["M7", 53.380, 246.080],
   ["M7", 58.780, 6.080],
   ["M7", 58.780, 26.080],
   ["M7", 58.780, 46.080],
@@ -176,8 +156,6 @@ sources.VDD = [
   ["M7", 58.780, 166.080],
   ["M7", 58.780, 186.080],
   ["M7", 58.780, 206.080],
-  ["M7", 58.780, 226.080],
-  ["M7", 58.780, 246.080],
   ["M7", 64.180, 6.080],
   ["M7", 64.180, 26.080],
   ["M7", 64.180, 46.080],
@@ -189,8 +167,6 @@ sources.VDD = [
   ["M7", 64.180, 166.080],
   ["M7", 64.180, 186.080],
   ["M7", 64.180, 206.080],
-  ["M7", 64.180, 226.080],
-  ["M7", 64.180, 246.080],
   ["M7", 69.580, 6.080],
   ["M7", 69.580, 26.080],
   ["M7", 69.580, 46.080],
@@ -202,8 +178,6 @@ sources.VDD = [
   ["M7", 69.580, 166.080],
   ["M7", 69.580, 186.080],
   ["M7", 69.580, 206.080],
-  ["M7", 69.580, 226.080],
-  ["M7", 69.580, 246.080],
   ["M7", 74.980, 6.080],
   ["M7", 74.980, 26.080],
   ["M7", 74.980, 46.080],
@@ -215,8 +189,6 @@ sources.VDD = [
   ["M7", 74.980, 166.080],
   ["M7", 74.980, 186.080],
   ["M7", 74.980, 206.080],
-  ["M7", 74.980, 226.080],
-  ["M7", 74.980, 246.080],
   ["M7", 80.380, 6.080],
   ["M7", 80.380, 26.080],
   ["M7", 80.380, 46.080],
@@ -228,8 +200,6 @@ sources.VDD = [
   ["M7", 80.380, 166.080],
   ["M7", 80.380, 186.080],
   ["M7", 80.380, 206.080],
-  ["M7", 80.380, 226.080],
-  ["M7", 80.380, 246.080],
   ["M7", 85.780, 6.080],
   ["M7", 85.780, 26.080],
   ["M7", 85.780, 46.080],
@@ -241,8 +211,6 @@ sources.VDD = [
   ["M7", 85.780, 166.080],
   ["M7", 85.780, 186.080],
   ["M7", 85.780, 206.080],
-  ["M7", 85.780, 226.080],
-  ["M7", 85.780, 246.080],
   ["M7", 91.180, 6.080],
   ["M7", 91.180, 26.080],
   ["M7", 91.180, 46.080],
@@ -254,8 +222,6 @@ sources.VDD = [
   ["M7", 91.180, 166.080],
   ["M7", 91.180, 186.080],
   ["M7", 91.180, 206.080],
-  ["M7", 91.180, 226.080],
-  ["M7", 91.180, 246.080],
   ["M7", 96.580, 6.080],
   ["M7", 96.580, 26.080],
   ["M7", 96.580, 46.080],
@@ -267,8 +233,6 @@ sources.VDD = [
   ["M7", 96.580, 166.080],
   ["M7", 96.580, 186.080],
   ["M7", 96.580, 206.080],
-  ["M7", 96.580, 226.080],
-  ["M7", 96.580, 246.080],
   ["M7", 101.980, 6.080],
   ["M7", 101.980, 26.080],
   ["M7", 101.980, 46.080],
@@ -280,8 +244,6 @@ sources.VDD = [
   ["M7", 101.980, 166.080],
   ["M7", 101.980, 186.080],
   ["M7", 101.980, 206.080],
-  ["M7", 101.980, 226.080],
-  ["M7", 101.980, 246.080],
   ["M7", 107.380, 6.080],
   ["M7", 107.380, 26.080],
   ["M7", 107.380, 46.080],
@@ -293,8 +255,6 @@ sources.VDD = [
   ["M7", 107.380, 166.080],
   ["M7", 107.380, 186.080],
   ["M7", 107.380, 206.080],
-  ["M7", 107.380, 226.080],
-  ["M7", 107.380, 246.080],
   ["M7", 112.780, 6.080],
   ["M7", 112.780, 26.080],
   ["M7", 112.780, 46.080],
@@ -306,8 +266,6 @@ sources.VDD = [
   ["M7", 112.780, 166.080],
   ["M7", 112.780, 186.080],
   ["M7", 112.780, 206.080],
-  ["M7", 112.780, 226.080],
-  ["M7", 112.780, 246.080],
   ["M7", 118.180, 6.080],
   ["M7", 118.180, 26.080],
   ["M7", 118.180, 46.080],
@@ -319,8 +277,6 @@ sources.VDD = [
   ["M7", 118.180, 166.080],
   ["M7", 118.180, 186.080],
   ["M7", 118.180, 206.080],
-  ["M7", 118.180, 226.080],
-  ["M7", 118.180, 246.080],
   ["M7", 123.580, 6.080],
   ["M7", 123.580, 26.080],
   ["M7", 123.580, 46.080],
@@ -332,8 +288,6 @@ sources.VDD = [
   ["M7", 123.580, 166.080],
   ["M7", 123.580, 186.080],
   ["M7", 123.580, 206.080],
-  ["M7", 123.580, 226.080],
-  ["M7", 123.580, 246.080],
   ["M7", 128.980, 6.080],
   ["M7", 128.980, 26.080],
   ["M7", 128.980, 46.080],
@@ -345,8 +299,6 @@ sources.VDD = [
   ["M7", 128.980, 166.080],
   ["M7", 128.980, 186.080],
   ["M7", 128.980, 206.080],
-  ["M7", 128.980, 226.080],
-  ["M7", 128.980, 246.080],
   ["M7", 134.380, 6.080],
   ["M7", 134.380, 26.080],
   ["M7", 134.380, 46.080],
@@ -358,8 +310,6 @@ sources.VDD = [
   ["M7", 134.380, 166.080],
   ["M7", 134.380, 186.080],
   ["M7", 134.380, 206.080],
-  ["M7", 134.380, 226.080],
-  ["M7", 134.380, 246.080],
   ["M7", 139.780, 6.080],
   ["M7", 139.780, 26.080],
   ["M7", 139.780, 46.080],
@@ -371,8 +321,6 @@ sources.VDD = [
   ["M7", 139.780, 166.080],
   ["M7", 139.780, 186.080],
   ["M7", 139.780, 206.080],
-  ["M7", 139.780, 226.080],
-  ["M7", 139.780, 246.080],
   ["M7", 145.180, 6.080],
   ["M7", 145.180, 26.080],
   ["M7", 145.180, 46.080],
@@ -384,8 +332,6 @@ sources.VDD = [
   ["M7", 145.180, 166.080],
   ["M7", 145.180, 186.080],
   ["M7", 145.180, 206.080],
-  ["M7", 145.180, 226.080],
-  ["M7", 145.180, 246.080],
   ["M7", 150.580, 6.080],
   ["M7", 150.580, 26.080],
   ["M7", 150.580, 46.080],
@@ -397,8 +343,6 @@ sources.VDD = [
   ["M7", 150.580, 166.080],
   ["M7", 150.580, 186.080],
   ["M7", 150.580, 206.080],
-  ["M7", 150.580, 226.080],
-  ["M7", 150.580, 246.080],
   ["M7", 155.980, 6.080],
   ["M7", 155.980, 26.080],
   ["M7", 155.980, 46.080],
@@ -410,8 +354,6 @@ sources.VDD = [
   ["M7", 155.980, 166.080],
   ["M7", 155.980, 186.080],
   ["M7", 155.980, 206.080],
-  ["M7", 155.980, 226.080],
-  ["M7", 155.980, 246.080],
   ["M7", 161.380, 6.080],
   ["M7", 161.380, 26.080],
   ["M7", 161.380, 46.080],
@@ -423,8 +365,6 @@ sources.VDD = [
   ["M7", 161.380, 166.080],
   ["M7", 161.380, 186.080],
   ["M7", 161.380, 206.080],
-  ["M7", 161.380, 226.080],
-  ["M7", 161.380, 246.080],
   ["M7", 166.780, 6.080],
   ["M7", 166.780, 26.080],
   ["M7", 166.780, 46.080],
@@ -436,8 +376,6 @@ sources.VDD = [
   ["M7", 166.780, 166.080],
   ["M7", 166.780, 186.080],
   ["M7", 166.780, 206.080],
-  ["M7", 166.780, 226.080],
-  ["M7", 166.780, 246.080],
   ["M7", 172.180, 6.080],
   ["M7", 172.180, 26.080],
   ["M7", 172.180, 46.080],
@@ -449,8 +387,6 @@ sources.VDD = [
   ["M7", 172.180, 166.080],
   ["M7", 172.180, 186.080],
   ["M7", 172.180, 206.080],
-  ["M7", 172.180, 226.080],
-  ["M7", 172.180, 246.080],
   ["M7", 177.580, 6.080],
   ["M7", 177.580, 26.080],
   ["M7", 177.580, 46.080],
@@ -462,8 +398,6 @@ sources.VDD = [
   ["M7", 177.580, 166.080],
   ["M7", 177.580, 186.080],
   ["M7", 177.580, 206.080],
-  ["M7", 177.580, 226.080],
-  ["M7", 177.580, 246.080],
   ["M7", 182.980, 6.080],
   ["M7", 182.980, 26.080],
   ["M7", 182.980, 46.080],
@@ -475,8 +409,6 @@ sources.VDD = [
   ["M7", 182.980, 166.080],
   ["M7", 182.980, 186.080],
   ["M7", 182.980, 206.080],
-  ["M7", 182.980, 226.080],
-  ["M7", 182.980, 246.080],
   ["M7", 188.380, 6.080],
   ["M7", 188.380, 26.080],
   ["M7", 188.380, 46.080],
@@ -488,8 +420,6 @@ sources.VDD = [
   ["M7", 188.380, 166.080],
   ["M7", 188.380, 186.080],
   ["M7", 188.380, 206.080],
-  ["M7", 188.380, 226.080],
-  ["M7", 188.380, 246.080],
   ["M7", 193.780, 6.080],
   ["M7", 193.780, 26.080],
   ["M7", 193.780, 46.080],
@@ -501,8 +431,6 @@ sources.VDD = [
   ["M7", 193.780, 166.080],
   ["M7", 193.780, 186.080],
   ["M7", 193.780, 206.080],
-  ["M7", 193.780, 226.080],
-  ["M7", 193.780, 246.080],
   ["M7", 199.180, 6.080],
   ["M7", 199.180, 26.080],
   ["M7", 199.180, 46.080],
@@ -514,8 +442,6 @@ sources.VDD = [
   ["M7", 199.180, 166.080],
   ["M7", 199.180, 186.080],
   ["M7", 199.180, 206.080],
-  ["M7", 199.180, 226.080],
-  ["M7", 199.180, 246.080],
   ["M7", 204.580, 6.080],
   ["M7", 204.580, 26.080],
   ["M7", 204.580, 46.080],
@@ -527,8 +453,6 @@ sources.VDD = [
   ["M7", 204.580, 166.080],
   ["M7", 204.580, 186.080],
   ["M7", 204.580, 206.080],
-  ["M7", 204.580, 226.080],
-  ["M7", 204.580, 246.080],
   ["M7", 209.980, 6.080],
   ["M7", 209.980, 26.080],
   ["M7", 209.980, 46.080],
@@ -540,8 +464,6 @@ sources.VDD = [
   ["M7", 209.980, 166.080],
   ["M7", 209.980, 186.080],
   ["M7", 209.980, 206.080],
-  ["M7", 209.980, 226.080],
-  ["M7", 209.980, 246.080],
   ["M7", 215.380, 6.080],
   ["M7", 215.380, 26.080],
   ["M7", 215.380, 46.080],
@@ -553,8 +475,6 @@ sources.VDD = [
   ["M7", 215.380, 166.080],
   ["M7", 215.380, 186.080],
   ["M7", 215.380, 206.080],
-  ["M7", 215.380, 226.080],
-  ["M7", 215.380, 246.080],
   ["M7", 220.780, 6.080],
   ["M7", 220.780, 26.080],
   ["M7", 220.780, 46.080],
@@ -566,8 +486,6 @@ sources.VDD = [
   ["M7", 220.780, 166.080],
   ["M7", 220.780, 186.080],
   ["M7", 220.780, 206.080],
-  ["M7", 220.780, 226.080],
-  ["M7", 220.780, 246.080],
   ["M7", 226.180, 6.080],
   ["M7", 226.180, 26.080],
   ["M7", 226.180, 46.080],
@@ -579,8 +497,6 @@ sources.VDD = [
   ["M7", 226.180, 166.080],
   ["M7", 226.180, 186.080],
   ["M7", 226.180, 206.080],
-  ["M7", 226.180, 226.080],
-  ["M7", 226.180, 246.080],
   ["M7", 231.580, 6.080],
   ["M7", 231.580, 26.080],
   ["M7", 231.580, 46.080],
@@ -592,8 +508,6 @@ sources.VDD = [
   ["M7", 231.580, 166.080],
   ["M7", 231.580, 186.080],
   ["M7", 231.580, 206.080],
-  ["M7", 231.580, 226.080],
-  ["M7", 231.580, 246.080],
   ["M7", 236.980, 6.080],
   ["M7", 236.980, 26.080],
   ["M7", 236.980, 46.080],
@@ -605,8 +519,6 @@ sources.VDD = [
   ["M7", 236.980, 166.080],
   ["M7", 236.980, 186.080],
   ["M7", 236.980, 206.080],
-  ["M7", 236.980, 226.080],
-  ["M7", 236.980, 246.080],
   ["M7", 242.380, 6.080],
   ["M7", 242.380, 26.080],
   ["M7", 242.380, 46.080],
@@ -618,8 +530,6 @@ sources.VDD = [
   ["M7", 242.380, 166.080],
   ["M7", 242.380, 186.080],
   ["M7", 242.380, 206.080],
-  ["M7", 242.380, 226.080],
-  ["M7", 242.380, 246.080],
   ["M7", 247.780, 6.080],
   ["M7", 247.780, 26.080],
   ["M7", 247.780, 46.080],
@@ -631,8 +541,6 @@ sources.VDD = [
   ["M7", 247.780, 166.080],
   ["M7", 247.780, 186.080],
   ["M7", 247.780, 206.080],
-  ["M7", 247.780, 226.080],
-  ["M7", 247.780, 246.080],
   ["M7", 253.180, 6.080],
   ["M7", 253.180, 26.080],
   ["M7", 253.180, 46.080],
@@ -644,8 +552,6 @@ sources.VDD = [
   ["M7", 253.180, 166.080],
   ["M7", 253.180, 186.080],
   ["M7", 253.180, 206.080],
-  ["M7", 253.180, 226.080],
-  ["M7", 253.180, 246.080],
   ["M7", 258.580, 6.080],
   ["M7", 258.580, 26.080],
   ["M7", 258.580, 46.080],
@@ -657,8 +563,6 @@ sources.VDD = [
   ["M7", 258.580, 166.080],
   ["M7", 258.580, 186.080],
   ["M7", 258.580, 206.080],
-  ["M7", 258.580, 226.080],
-  ["M7", 258.580, 246.080],
   ["M7", 263.980, 6.080],
   ["M7", 263.980, 26.080],
   ["M7", 263.980, 46.080],
@@ -670,8 +574,6 @@ sources.VDD = [
   ["M7", 263.980, 166.080],
   ["M7", 263.980, 186.080],
   ["M7", 263.980, 206.080],
-  ["M7", 263.980, 226.080],
-  ["M7", 263.980, 246.080],
   ["M7", 269.380, 6.080],
   ["M7", 269.380, 26.080],
   ["M7", 269.380, 46.080],
@@ -683,8 +585,6 @@ sources.VDD = [
   ["M7", 269.380, 166.080],
   ["M7", 269.380, 186.080],
   ["M7", 269.380, 206.080],
-  ["M7", 269.380, 226.080],
-  ["M7", 269.380, 246.080],
   ["M7", 274.780, 6.080],
   ["M7", 274.780, 26.080],
   ["M7", 274.780, 46.080],
@@ -696,8 +596,6 @@ sources.VDD = [
   ["M7", 274.780, 166.080],
   ["M7", 274.780, 186.080],
   ["M7", 274.780, 206.080],
-  ["M7", 274.780, 226.080],
-  ["M7", 274.780, 246.080],
   ["M7", 280.180, 6.080],
   ["M7", 280.180, 26.080],
   ["M7", 280.180, 46.080],
@@ -709,112 +607,6 @@ sources.VDD = [
   ["M7", 280.180, 166.080],
   ["M7", 280.180, 186.080],
   ["M7", 280.180, 206.080],
-  ["M7", 280.180, 226.080],
-  ["M7", 280.180, 246.080],
-  ["M7", 285.580, 6.080],
-  ["M7", 285.580, 26.080],
-  ["M7", 285.580, 46.080],
-  ["M7", 285.580, 66.080],
-  ["M7", 285.580, 86.080],
-  ["M7", 285.580, 106.080],
-  ["M7", 285.580, 126.080],
-  ["M7", 285.580, 146.080],
-  ["M7", 285.580, 166.080],
-  ["M7", 285.580, 186.080],
-  ["M7", 285.580, 206.080],
-  ["M7", 285.580, 226.080],
-  ["M7", 285.580, 246.080],
-  ["M7", 290.980, 6.080],
-  ["M7", 290.980, 26.080],
-  ["M7", 290.980, 46.080],
-  ["M7", 290.980, 66.080],
-  ["M7", 290.980, 86.080],
-  ["M7", 290.980, 106.080],
-  ["M7", 290.980, 126.080],
-  ["M7", 290.980, 146.080],
-  ["M7", 290.980, 166.080],
-  ["M7", 290.980, 186.080],
-  ["M7", 290.980, 206.080],
-  ["M7", 290.980, 226.080],
-  ["M7", 290.980, 246.080],
-  ["M7", 296.380, 6.080],
-  ["M7", 296.380, 26.080],
-  ["M7", 296.380, 46.080],
-  ["M7", 296.380, 66.080],
-  ["M7", 296.380, 86.080],
-  ["M7", 296.380, 106.080],
-  ["M7", 296.380, 126.080],
-  ["M7", 296.380, 146.080],
-  ["M7", 296.380, 166.080],
-  ["M7", 296.380, 186.080],
-  ["M7", 296.380, 206.080],
-  ["M7", 296.380, 226.080],
-  ["M7", 296.380, 246.080],
-  ["M7", 301.780, 6.080],
-  ["M7", 301.780, 26.080],
-  ["M7", 301.780, 46.080],
-  ["M7", 301.780, 66.080],
-  ["M7", 301.780, 86.080],
-  ["M7", 301.780, 106.080],
-  ["M7", 301.780, 126.080],
-  ["M7", 301.780, 146.080],
-  ["M7", 301.780, 166.080],
-  ["M7", 301.780, 186.080],
-  ["M7", 301.780, 206.080],
-  ["M7", 301.780, 226.080],
-  ["M7", 301.780, 246.080],
-  ["M7", 307.180, 6.080],
-  ["M7", 307.180, 26.080],
-  ["M7", 307.180, 46.080],
-  ["M7", 307.180, 66.080],
-  ["M7", 307.180, 86.080],
-  ["M7", 307.180, 106.080],
-  ["M7", 307.180, 126.080],
-  ["M7", 307.180, 146.080],
-  ["M7", 307.180, 166.080],
-  ["M7", 307.180, 186.080],
-  ["M7", 307.180, 206.080],
-  ["M7", 307.180, 226.080],
-  ["M7", 307.180, 246.080],
-  ["M7", 312.580, 6.080],
-  ["M7", 312.580, 26.080],
-  ["M7", 312.580, 46.080],
-  ["M7", 312.580, 66.080],
-  ["M7", 312.580, 86.080],
-  ["M7", 312.580, 106.080],
-  ["M7", 312.580, 126.080],
-  ["M7", 312.580, 146.080],
-  ["M7", 312.580, 166.080],
-  ["M7", 312.580, 186.080],
-  ["M7", 312.580, 206.080],
-  ["M7", 312.580, 226.080],
-  ["M7", 312.580, 246.080],
-  ["M7", 317.980, 6.080],
-  ["M7", 317.980, 26.080],
-  ["M7", 317.980, 46.080],
-  ["M7", 317.980, 66.080],
-  ["M7", 317.980, 86.080],
-  ["M7", 317.980, 106.080],
-  ["M7", 317.980, 126.080],
-  ["M7", 317.980, 146.080],
-  ["M7", 317.980, 166.080],
-  ["M7", 317.980, 186.080],
-  ["M7", 317.980, 206.080],
-  ["M7", 317.980, 226.080],
-  ["M7", 317.980, 246.080],
-  ["M7", 323.380, 6.080],
-  ["M7", 323.380, 26.080],
-  ["M7", 323.380, 46.080],
-  ["M7", 323.380, 66.080],
-  ["M7", 323.380, 86.080],
-  ["M7", 323.380, 106.080],
-  ["M7", 323.380, 126.080],
-  ["M7", 323.380, 146.080],
-  ["M7", 323.380, 166.080],
-  ["M7", 323.380, 186.080],
-  ["M7", 323.380, 206.080],
-  ["M7", 323.380, 226.080],
-  ["M7", 323.380, 246.080],
 ]
 sources.VSS = [
   ["M7", 2.080, 16.080],
@@ -828,8 +620,6 @@ sources.VSS = [
   ["M7", 2.080, 176.080],
   ["M7", 2.080, 196.080],
   ["M7", 2.080, 216.080],
-  ["M7", 2.080, 236.080],
-  ["M7", 2.080, 256.080],
   ["M7", 7.480, 16.080],
   ["M7", 7.480, 36.080],
   ["M7", 7.480, 56.080],
@@ -841,8 +631,6 @@ sources.VSS = [
   ["M7", 7.480, 176.080],
   ["M7", 7.480, 196.080],
   ["M7", 7.480, 216.080],
-  ["M7", 7.480, 236.080],
-  ["M7", 7.480, 256.080],
   ["M7", 12.880, 16.080],
   ["M7", 12.880, 36.080],
   ["M7", 12.880, 56.080],
@@ -854,8 +642,6 @@ sources.VSS = [
   ["M7", 12.880, 176.080],
   ["M7", 12.880, 196.080],
   ["M7", 12.880, 216.080],
-  ["M7", 12.880, 236.080],
-  ["M7", 12.880, 256.080],
   ["M7", 18.280, 16.080],
   ["M7", 18.280, 36.080],
   ["M7", 18.280, 56.080],
@@ -867,8 +653,6 @@ sources.VSS = [
   ["M7", 18.280, 176.080],
   ["M7", 18.280, 196.080],
   ["M7", 18.280, 216.080],
-  ["M7", 18.280, 236.080],
-  ["M7", 18.280, 256.080],
   ["M7", 23.680, 16.080],
   ["M7", 23.680, 36.080],
   ["M7", 23.680, 56.080],
@@ -880,8 +664,6 @@ sources.VSS = [
   ["M7", 23.680, 176.080],
   ["M7", 23.680, 196.080],
   ["M7", 23.680, 216.080],
-  ["M7", 23.680, 236.080],
-  ["M7", 23.680, 256.080],
   ["M7", 29.080, 16.080],
   ["M7", 29.080, 36.080],
   ["M7", 29.080, 56.080],
@@ -893,8 +675,6 @@ sources.VSS = [
   ["M7", 29.080, 176.080],
   ["M7", 29.080, 196.080],
   ["M7", 29.080, 216.080],
-  ["M7", 29.080, 236.080],
-  ["M7", 29.080, 256.080],
   ["M7", 34.480, 16.080],
   ["M7", 34.480, 36.080],
   ["M7", 34.480, 56.080],
@@ -906,8 +686,6 @@ sources.VSS = [
   ["M7", 34.480, 176.080],
   ["M7", 34.480, 196.080],
   ["M7", 34.480, 216.080],
-  ["M7", 34.480, 236.080],
-  ["M7", 34.480, 256.080],
   ["M7", 39.880, 16.080],
   ["M7", 39.880, 36.080],
   ["M7", 39.880, 56.080],
@@ -919,8 +697,6 @@ sources.VSS = [
   ["M7", 39.880, 176.080],
   ["M7", 39.880, 196.080],
   ["M7", 39.880, 216.080],
-  ["M7", 39.880, 236.080],
-  ["M7", 39.880, 256.080],
   ["M7", 45.280, 16.080],
   ["M7", 45.280, 36.080],
   ["M7", 45.280, 56.080],
@@ -932,8 +708,6 @@ sources.VSS = [
   ["M7", 45.280, 176.080],
   ["M7", 45.280, 196.080],
   ["M7", 45.280, 216.080],
-  ["M7", 45.280, 236.080],
-  ["M7", 45.280, 256.080],
   ["M7", 50.680, 16.080],
   ["M7", 50.680, 36.080],
   ["M7", 50.680, 56.080],
@@ -945,8 +719,6 @@ sources.VSS = [
   ["M7", 50.680, 176.080],
   ["M7", 50.680, 196.080],
   ["M7", 50.680, 216.080],
-  ["M7", 50.680, 236.080],
-  ["M7", 50.680, 256.080],
   ["M7", 56.080, 16.080],
   ["M7", 56.080, 36.080],
   ["M7", 56.080, 56.080],
@@ -958,8 +730,6 @@ sources.VSS = [
   ["M7", 56.080, 176.080],
   ["M7", 56.080, 196.080],
   ["M7", 56.080, 216.080],
-  ["M7", 56.080, 236.080],
-  ["M7", 56.080, 256.080],
   ["M7", 61.480, 16.080],
   ["M7", 61.480, 36.080],
   ["M7", 61.480, 56.080],
@@ -971,8 +741,6 @@ sources.VSS = [
   ["M7", 61.480, 176.080],
   ["M7", 61.480, 196.080],
   ["M7", 61.480, 216.080],
-  ["M7", 61.480, 236.080],
-  ["M7", 61.480, 256.080],
   ["M7", 66.880, 16.080],
   ["M7", 66.880, 36.080],
   ["M7", 66.880, 56.080],
@@ -984,8 +752,6 @@ sources.VSS = [
   ["M7", 66.880, 176.080],
   ["M7", 66.880, 196.080],
   ["M7", 66.880, 216.080],
-  ["M7", 66.880, 236.080],
-  ["M7", 66.880, 256.080],
   ["M7", 72.280, 16.080],
   ["M7", 72.280, 36.080],
   ["M7", 72.280, 56.080],
@@ -997,8 +763,6 @@ sources.VSS = [
   ["M7", 72.280, 176.080],
   ["M7", 72.280, 196.080],
   ["M7", 72.280, 216.080],
-  ["M7", 72.280, 236.080],
-  ["M7", 72.280, 256.080],
   ["M7", 77.680, 16.080],
   ["M7", 77.680, 36.080],
   ["M7", 77.680, 56.080],
@@ -1010,8 +774,6 @@ sources.VSS = [
   ["M7", 77.680, 176.080],
   ["M7", 77.680, 196.080],
   ["M7", 77.680, 216.080],
-  ["M7", 77.680, 236.080],
-  ["M7", 77.680, 256.080],
   ["M7", 83.080, 16.080],
   ["M7", 83.080, 36.080],
   ["M7", 83.080, 56.080],
@@ -1023,8 +785,6 @@ sources.VSS = [
   ["M7", 83.080, 176.080],
   ["M7", 83.080, 196.080],
   ["M7", 83.080, 216.080],
-  ["M7", 83.080, 236.080],
-  ["M7", 83.080, 256.080],
   ["M7", 88.480, 16.080],
   ["M7", 88.480, 36.080],
   ["M7", 88.480, 56.080],
@@ -1036,8 +796,6 @@ sources.VSS = [
   ["M7", 88.480, 176.080],
   ["M7", 88.480, 196.080],
   ["M7", 88.480, 216.080],
-  ["M7", 88.480, 236.080],
-  ["M7", 88.480, 256.080],
   ["M7", 93.880, 16.080],
   ["M7", 93.880, 36.080],
   ["M7", 93.880, 56.080],
@@ -1049,8 +807,6 @@ sources.VSS = [
   ["M7", 93.880, 176.080],
   ["M7", 93.880, 196.080],
   ["M7", 93.880, 216.080],
-  ["M7", 93.880, 236.080],
-  ["M7", 93.880, 256.080],
   ["M7", 99.280, 16.080],
   ["M7", 99.280, 36.080],
   ["M7", 99.280, 56.080],
@@ -1062,8 +818,6 @@ sources.VSS = [
   ["M7", 99.280, 176.080],
   ["M7", 99.280, 196.080],
   ["M7", 99.280, 216.080],
-  ["M7", 99.280, 236.080],
-  ["M7", 99.280, 256.080],
   ["M7", 104.680, 16.080],
   ["M7", 104.680, 36.080],
   ["M7", 104.680, 56.080],
@@ -1075,8 +829,6 @@ sources.VSS = [
   ["M7", 104.680, 176.080],
   ["M7", 104.680, 196.080],
   ["M7", 104.680, 216.080],
-  ["M7", 104.680, 236.080],
-  ["M7", 104.680, 256.080],
   ["M7", 110.080, 16.080],
   ["M7", 110.080, 36.080],
   ["M7", 110.080, 56.080],
@@ -1088,8 +840,6 @@ sources.VSS = [
   ["M7", 110.080, 176.080],
   ["M7", 110.080, 196.080],
   ["M7", 110.080, 216.080],
-  ["M7", 110.080, 236.080],
-  ["M7", 110.080, 256.080],
   ["M7", 115.480, 16.080],
   ["M7", 115.480, 36.080],
   ["M7", 115.480, 56.080],
@@ -1101,8 +851,6 @@ sources.VSS = [
   ["M7", 115.480, 176.080],
   ["M7", 115.480, 196.080],
   ["M7", 115.480, 216.080],
-  ["M7", 115.480, 236.080],
-  ["M7", 115.480, 256.080],
   ["M7", 120.880, 16.080],
   ["M7", 120.880, 36.080],
   ["M7", 120.880, 56.080],
@@ -1114,8 +862,6 @@ sources.VSS = [
   ["M7", 120.880, 176.080],
   ["M7", 120.880, 196.080],
   ["M7", 120.880, 216.080],
-  ["M7", 120.880, 236.080],
-  ["M7", 120.880, 256.080],
   ["M7", 126.280, 16.080],
   ["M7", 126.280, 36.080],
   ["M7", 126.280, 56.080],
@@ -1127,8 +873,6 @@ sources.VSS = [
   ["M7", 126.280, 176.080],
   ["M7", 126.280, 196.080],
   ["M7", 126.280, 216.080],
-  ["M7", 126.280, 236.080],
-  ["M7", 126.280, 256.080],
   ["M7", 131.680, 16.080],
   ["M7", 131.680, 36.080],
   ["M7", 131.680, 56.080],
@@ -1140,8 +884,6 @@ sources.VSS = [
   ["M7", 131.680, 176.080],
   ["M7", 131.680, 196.080],
   ["M7", 131.680, 216.080],
-  ["M7", 131.680, 236.080],
-  ["M7", 131.680, 256.080],
   ["M7", 137.080, 16.080],
   ["M7", 137.080, 36.080],
   ["M7", 137.080, 56.080],
@@ -1153,8 +895,6 @@ sources.VSS = [
   ["M7", 137.080, 176.080],
   ["M7", 137.080, 196.080],
   ["M7", 137.080, 216.080],
-  ["M7", 137.080, 236.080],
-  ["M7", 137.080, 256.080],
   ["M7", 142.480, 16.080],
   ["M7", 142.480, 36.080],
   ["M7", 142.480, 56.080],
@@ -1166,8 +906,6 @@ sources.VSS = [
   ["M7", 142.480, 176.080],
   ["M7", 142.480, 196.080],
   ["M7", 142.480, 216.080],
-  ["M7", 142.480, 236.080],
-  ["M7", 142.480, 256.080],
   ["M7", 147.880, 16.080],
   ["M7", 147.880, 36.080],
   ["M7", 147.880, 56.080],
@@ -1179,8 +917,6 @@ sources.VSS = [
   ["M7", 147.880, 176.080],
   ["M7", 147.880, 196.080],
   ["M7", 147.880, 216.080],
-  ["M7", 147.880, 236.080],
-  ["M7", 147.880, 256.080],
   ["M7", 153.280, 16.080],
   ["M7", 153.280, 36.080],
   ["M7", 153.280, 56.080],
@@ -1192,8 +928,6 @@ sources.VSS = [
   ["M7", 153.280, 176.080],
   ["M7", 153.280, 196.080],
   ["M7", 153.280, 216.080],
-  ["M7", 153.280, 236.080],
-  ["M7", 153.280, 256.080],
   ["M7", 158.680, 16.080],
   ["M7", 158.680, 36.080],
   ["M7", 158.680, 56.080],
@@ -1205,8 +939,6 @@ sources.VSS = [
   ["M7", 158.680, 176.080],
   ["M7", 158.680, 196.080],
   ["M7", 158.680, 216.080],
-  ["M7", 158.680, 236.080],
-  ["M7", 158.680, 256.080],
   ["M7", 164.080, 16.080],
   ["M7", 164.080, 36.080],
   ["M7", 164.080, 56.080],
@@ -1218,8 +950,6 @@ sources.VSS = [
   ["M7", 164.080, 176.080],
   ["M7", 164.080, 196.080],
   ["M7", 164.080, 216.080],
-  ["M7", 164.080, 236.080],
-  ["M7", 164.080, 256.080],
   ["M7", 169.480, 16.080],
   ["M7", 169.480, 36.080],
   ["M7", 169.480, 56.080],
@@ -1231,8 +961,6 @@ sources.VSS = [
   ["M7", 169.480, 176.080],
   ["M7", 169.480, 196.080],
   ["M7", 169.480, 216.080],
-  ["M7", 169.480, 236.080],
-  ["M7", 169.480, 256.080],
   ["M7", 174.880, 16.080],
   ["M7", 174.880, 36.080],
   ["M7", 174.880, 56.080],
@@ -1244,8 +972,6 @@ sources.VSS = [
   ["M7", 174.880, 176.080],
   ["M7", 174.880, 196.080],
   ["M7", 174.880, 216.080],
-  ["M7", 174.880, 236.080],
-  ["M7", 174.880, 256.080],
   ["M7", 180.280, 16.080],
   ["M7", 180.280, 36.080],
   ["M7", 180.280, 56.080],
@@ -1257,8 +983,6 @@ sources.VSS = [
   ["M7", 180.280, 176.080],
   ["M7", 180.280, 196.080],
   ["M7", 180.280, 216.080],
-  ["M7", 180.280, 236.080],
-  ["M7", 180.280, 256.080],
   ["M7", 185.680, 16.080],
   ["M7", 185.680, 36.080],
   ["M7", 185.680, 56.080],
@@ -1270,8 +994,6 @@ sources.VSS = [
   ["M7", 185.680, 176.080],
   ["M7", 185.680, 196.080],
   ["M7", 185.680, 216.080],
-  ["M7", 185.680, 236.080],
-  ["M7", 185.680, 256.080],
   ["M7", 191.080, 16.080],
   ["M7", 191.080, 36.080],
   ["M7", 191.080, 56.080],
@@ -1283,8 +1005,6 @@ sources.VSS = [
   ["M7", 191.080, 176.080],
   ["M7", 191.080, 196.080],
   ["M7", 191.080, 216.080],
-  ["M7", 191.080, 236.080],
-  ["M7", 191.080, 256.080],
   ["M7", 196.480, 16.080],
   ["M7", 196.480, 36.080],
   ["M7", 196.480, 56.080],
@@ -1296,8 +1016,6 @@ sources.VSS = [
   ["M7", 196.480, 176.080],
   ["M7", 196.480, 196.080],
   ["M7", 196.480, 216.080],
-  ["M7", 196.480, 236.080],
-  ["M7", 196.480, 256.080],
   ["M7", 201.880, 16.080],
   ["M7", 201.880, 36.080],
   ["M7", 201.880, 56.080],
@@ -1309,8 +1027,6 @@ sources.VSS = [
   ["M7", 201.880, 176.080],
   ["M7", 201.880, 196.080],
   ["M7", 201.880, 216.080],
-  ["M7", 201.880, 236.080],
-  ["M7", 201.880, 256.080],
   ["M7", 207.280, 16.080],
   ["M7", 207.280, 36.080],
   ["M7", 207.280, 56.080],
@@ -1322,8 +1038,6 @@ sources.VSS = [
   ["M7", 207.280, 176.080],
   ["M7", 207.280, 196.080],
   ["M7", 207.280, 216.080],
-  ["M7", 207.280, 236.080],
-  ["M7", 207.280, 256.080],
   ["M7", 212.680, 16.080],
   ["M7", 212.680, 36.080],
   ["M7", 212.680, 56.080],
@@ -1335,8 +1049,6 @@ sources.VSS = [
   ["M7", 212.680, 176.080],
   ["M7", 212.680, 196.080],
   ["M7", 212.680, 216.080],
-  ["M7", 212.680, 236.080],
-  ["M7", 212.680, 256.080],
   ["M7", 218.080, 16.080],
   ["M7", 218.080, 36.080],
   ["M7", 218.080, 56.080],
@@ -1348,8 +1060,6 @@ sources.VSS = [
   ["M7", 218.080, 176.080],
   ["M7", 218.080, 196.080],
   ["M7", 218.080, 216.080],
-  ["M7", 218.080, 236.080],
-  ["M7", 218.080, 256.080],
   ["M7", 223.480, 16.080],
   ["M7", 223.480, 36.080],
   ["M7", 223.480, 56.080],
@@ -1361,8 +1071,6 @@ sources.VSS = [
   ["M7", 223.480, 176.080],
   ["M7", 223.480, 196.080],
   ["M7", 223.480, 216.080],
-  ["M7", 223.480, 236.080],
-  ["M7", 223.480, 256.080],
   ["M7", 228.880, 16.080],
   ["M7", 228.880, 36.080],
   ["M7", 228.880, 56.080],
@@ -1374,8 +1082,6 @@ sources.VSS = [
   ["M7", 228.880, 176.080],
   ["M7", 228.880, 196.080],
   ["M7", 228.880, 216.080],
-  ["M7", 228.880, 236.080],
-  ["M7", 228.880, 256.080],
   ["M7", 234.280, 16.080],
   ["M7", 234.280, 36.080],
   ["M7", 234.280, 56.080],
@@ -1387,8 +1093,6 @@ sources.VSS = [
   ["M7", 234.280, 176.080],
   ["M7", 234.280, 196.080],
   ["M7", 234.280, 216.080],
-  ["M7", 234.280, 236.080],
-  ["M7", 234.280, 256.080],
   ["M7", 239.680, 16.080],
   ["M7", 239.680, 36.080],
   ["M7", 239.680, 56.080],
@@ -1400,8 +1104,6 @@ sources.VSS = [
   ["M7", 239.680, 176.080],
   ["M7", 239.680, 196.080],
   ["M7", 239.680, 216.080],
-  ["M7", 239.680, 236.080],
-  ["M7", 239.680, 256.080],
   ["M7", 245.080, 16.080],
   ["M7", 245.080, 36.080],
   ["M7", 245.080, 56.080],
@@ -1413,8 +1115,6 @@ sources.VSS = [
   ["M7", 245.080, 176.080],
   ["M7", 245.080, 196.080],
   ["M7", 245.080, 216.080],
-  ["M7", 245.080, 236.080],
-  ["M7", 245.080, 256.080],
   ["M7", 250.480, 16.080],
   ["M7", 250.480, 36.080],
   ["M7", 250.480, 56.080],
@@ -1426,8 +1126,6 @@ sources.VSS = [
   ["M7", 250.480, 176.080],
   ["M7", 250.480, 196.080],
   ["M7", 250.480, 216.080],
-  ["M7", 250.480, 236.080],
-  ["M7", 250.480, 256.080],
   ["M7", 255.880, 16.080],
   ["M7", 255.880, 36.080],
   ["M7", 255.880, 56.080],
@@ -1439,8 +1137,6 @@ sources.VSS = [
   ["M7", 255.880, 176.080],
   ["M7", 255.880, 196.080],
   ["M7", 255.880, 216.080],
-  ["M7", 255.880, 236.080],
-  ["M7", 255.880, 256.080],
   ["M7", 261.280, 16.080],
   ["M7", 261.280, 36.080],
   ["M7", 261.280, 56.080],
@@ -1452,8 +1148,6 @@ sources.VSS = [
   ["M7", 261.280, 176.080],
   ["M7", 261.280, 196.080],
   ["M7", 261.280, 216.080],
-  ["M7", 261.280, 236.080],
-  ["M7", 261.280, 256.080],
   ["M7", 266.680, 16.080],
   ["M7", 266.680, 36.080],
   ["M7", 266.680, 56.080],
@@ -1465,8 +1159,6 @@ sources.VSS = [
   ["M7", 266.680, 176.080],
   ["M7", 266.680, 196.080],
   ["M7", 266.680, 216.080],
-  ["M7", 266.680, 236.080],
-  ["M7", 266.680, 256.080],
   ["M7", 272.080, 16.080],
   ["M7", 272.080, 36.080],
   ["M7", 272.080, 56.080],
@@ -1478,8 +1170,6 @@ sources.VSS = [
   ["M7", 272.080, 176.080],
   ["M7", 272.080, 196.080],
   ["M7", 272.080, 216.080],
-  ["M7", 272.080, 236.080],
-  ["M7", 272.080, 256.080],
   ["M7", 277.480, 16.080],
   ["M7", 277.480, 36.080],
   ["M7", 277.480, 56.080],
@@ -1491,124 +1181,5 @@ sources.VSS = [
   ["M7", 277.480, 176.080],
   ["M7", 277.480, 196.080],
   ["M7", 277.480, 216.080],
-  ["M7", 277.480, 236.080],
-  ["M7", 277.480, 256.080],
-  ["M7", 282.880, 16.080],
-  ["M7", 282.880, 36.080],
-  ["M7", 282.880, 56.080],
-  ["M7", 282.880, 76.080],
-  ["M7", 282.880, 96.080],
-  ["M7", 282.880, 116.080],
-  ["M7", 282.880, 136.080],
-  ["M7", 282.880, 156.080],
-  ["M7", 282.880, 176.080],
-  ["M7", 282.880, 196.080],
-  ["M7", 282.880, 216.080],
-  ["M7", 282.880, 236.080],
-  ["M7", 282.880, 256.080],
-  ["M7", 288.280, 16.080],
-  ["M7", 288.280, 36.080],
-  ["M7", 288.280, 56.080],
-  ["M7", 288.280, 76.080],
-  ["M7", 288.280, 96.080],
-  ["M7", 288.280, 116.080],
-  ["M7", 288.280, 136.080],
-  ["M7", 288.280, 156.080],
-  ["M7", 288.280, 176.080],
-  ["M7", 288.280, 196.080],
-  ["M7", 288.280, 216.080],
-  ["M7", 288.280, 236.080],
-  ["M7", 288.280, 256.080],
-  ["M7", 293.680, 16.080],
-  ["M7", 293.680, 36.080],
-  ["M7", 293.680, 56.080],
-  ["M7", 293.680, 76.080],
-  ["M7", 293.680, 96.080],
-  ["M7", 293.680, 116.080],
-  ["M7", 293.680, 136.080],
-  ["M7", 293.680, 156.080],
-  ["M7", 293.680, 176.080],
-  ["M7", 293.680, 196.080],
-  ["M7", 293.680, 216.080],
-  ["M7", 293.680, 236.080],
-  ["M7", 293.680, 256.080],
-  ["M7", 299.080, 16.080],
-  ["M7", 299.080, 36.080],
-  ["M7", 299.080, 56.080],
-  ["M7", 299.080, 76.080],
-  ["M7", 299.080, 96.080],
-  ["M7", 299.080, 116.080],
-  ["M7", 299.080, 136.080],
-  ["M7", 299.080, 156.080],
-  ["M7", 299.080, 176.080],
-  ["M7", 299.080, 196.080],
-  ["M7", 299.080, 216.080],
-  ["M7", 299.080, 236.080],
-  ["M7", 299.080, 256.080],
-  ["M7", 304.480, 16.080],
-  ["M7", 304.480, 36.080],
-  ["M7", 304.480, 56.080],
-  ["M7", 304.480, 76.080],
-  ["M7", 304.480, 96.080],
-  ["M7", 304.480, 116.080],
-  ["M7", 304.480, 136.080],
-  ["M7", 304.480, 156.080],
-  ["M7", 304.480, 176.080],
-  ["M7", 304.480, 196.080],
-  ["M7", 304.480, 216.080],
-  ["M7", 304.480, 236.080],
-  ["M7", 304.480, 256.080],
-  ["M7", 309.880, 16.080],
-  ["M7", 309.880, 36.080],
-  ["M7", 309.880, 56.080],
-  ["M7", 309.880, 76.080],
-  ["M7", 309.880, 96.080],
-  ["M7", 309.880, 116.080],
-  ["M7", 309.880, 136.080],
-  ["M7", 309.880, 156.080],
-  ["M7", 309.880, 176.080],
-  ["M7", 309.880, 196.080],
-  ["M7", 309.880, 216.080],
-  ["M7", 309.880, 236.080],
-  ["M7", 309.880, 256.080],
-  ["M7", 315.280, 16.080],
-  ["M7", 315.280, 36.080],
-  ["M7", 315.280, 56.080],
-  ["M7", 315.280, 76.080],
-  ["M7", 315.280, 96.080],
-  ["M7", 315.280, 116.080],
-  ["M7", 315.280, 136.080],
-  ["M7", 315.280, 156.080],
-  ["M7", 315.280, 176.080],
-  ["M7", 315.280, 196.080],
-  ["M7", 315.280, 216.080],
-  ["M7", 315.280, 236.080],
-  ["M7", 315.280, 256.080],
-  ["M7", 320.680, 16.080],
-  ["M7", 320.680, 36.080],
-  ["M7", 320.680, 56.080],
-  ["M7", 320.680, 76.080],
-  ["M7", 320.680, 96.080],
-  ["M7", 320.680, 116.080],
-  ["M7", 320.680, 136.080],
-  ["M7", 320.680, 156.080],
-  ["M7", 320.680, 176.080],
-  ["M7", 320.680, 196.080],
-  ["M7", 320.680, 216.080],
-  ["M7", 320.680, 236.080],
-  ["M7", 320.680, 256.080],
-  ["M7", 326.080, 16.080],
-  ["M7", 326.080, 36.080],
-  ["M7", 326.080, 56.080],
-  ["M7", 326.080, 76.080],
-  ["M7", 326.080, 96.080],
-  ["M7", 326.080, 116.080],
-  ["M7", 326.080, 136.080],
-  ["M7", 326.080, 156.080],
-  ["M7", 326.080, 176.080],
-  ["M7", 326.080, 196.080],
-  ["M7", 326.080, 216.080],
-  ["M7", 326.080, 236.080],
-  ["M7", 326.080, 256.080],
 ]
 # end power sources

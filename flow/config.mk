@@ -1,0 +1,32 @@
+# Quoll-SVD flow settings
+
+# design
+export DESIGN_NAME = quoll_svd
+export PLATFORM = asap7
+export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export SDC_FILE = $(PROJECT_DIR)/flow/constraints/quoll_svd_func.sdc
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# libraries
+# LVT comes first, so flops and clock buffers are LVT. SLVT is there for
+# the critical paths and is held to 35% of the cells.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+
+# synthesis
+# The stock adder map and ABC's own pass inside synth gave slow arithmetic
+# on this kit, so both are off and the delay script maps the logic once.
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/scripts/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export SYNTH_HIERARCHICAL ?= 0
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
+export CLOCK_GATE_MIN_FLOPS = 4

@@ -1,0 +1,170 @@
+# Quoll-SVD flow targets
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_DIR := build/flow
+FLOW_THREADS := 8
+FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
+FLOW_SDC := flow/constraints/quoll_svd_func.sdc
+FLOW_SHIFT_SDC := flow/constraints/quoll_svd_scan_shift.sdc
+FLOW_STAMP := flow/scripts/stamp.sh
+FLOW_TOOLS := $(shell yosys -V 2>/dev/null) $(shell openroad -version 2>/dev/null)
+
+# Synthesis reads only the clock period from the SDC.
+FLOW_PERIOD := $(shell sed -nE 's/^set clk_period ([0-9.]+).*/\1/p' $(FLOW_SDC))
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 has no scan twin and must never be mapped.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+FLOW_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  PROJECT_DIR=$(CURDIR) \
+  WORK_HOME=$(CURDIR)/$(FLOW_DIR)/orfs \
+  FLOW_VARIANT=$(1) \
+  NUM_CORES=$(FLOW_THREADS) \
+  VERILOG_FILES="$(addprefix $(CURDIR)/$(FLOW_DIR)/rtl/,$(notdir $(FLOW_RTL)))" \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  $(2)
+FLOW_ORFS_RESULTS = $(FLOW_DIR)/orfs/results/asap7/quoll_svd/$(1)
+FLOW_ORFS_REPORTS = $(FLOW_DIR)/orfs/reports/asap7/quoll_svd/$(1)
+
+FLOW_OPENROAD = FLOW_DIR=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) \
+  FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) \
+  openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit \
+  -log $(FLOW_DIR)/logs/$(1).log flow/scripts/$(1).tcl \
+  && flow/scripts/check_log.sh $(FLOW_DIR)/logs/$(1).log
+
+FLOW_COMMON := flow/scripts/load.tcl $(FLOW_SDC)
+
+.PHONY: flow flow-synth flow-synth-hier flow-floorplan flow-pdn flow-scan \
+  flow-sources flow-place flow-regions flow-check flow-check-bad-pin flow-early flow-clean \
+  check-floorplan early FORCE
+
+flow: flow-check flow-regions flow-early
+check-floorplan: flow-check
+early: flow-early
+
+# synthesis
+# Synthesis reads copies of the RTL without its immediate assertions.
+$(FLOW_DIR)/synth.key: FORCE
+	@STAMP_TEXT="$(FLOW_RTL) $(FLOW_DONT_USE) $(FLOW_TOOLS) period $(FLOW_PERIOD)" $(FLOW_STAMP) $@ \
+	  $(FLOW_RTL) flow/config.mk flow/scripts/synth.tcl flow/scripts/strip_assertions.tcl
+
+$(FLOW_DIR)/rtl/stripped: $(FLOW_DIR)/synth.key
+	rm -rf $(FLOW_DIR)/rtl
+	tclsh flow/scripts/strip_assertions.tcl $(FLOW_DIR)/rtl $(FLOW_RTL)
+	touch $@
+
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.key $(FLOW_DIR)/rtl/stripped
+	rm -rf $(FLOW_DIR)/orfs/*/asap7/quoll_svd/flat
+	$(call FLOW_ORFS,flat,do-yosys-canonicalize do-yosys)
+	cp $(call FLOW_ORFS_RESULTS,flat)/1_2_yosys.v $@
+	cp $(call FLOW_ORFS_REPORTS,flat)/synth_stat.txt $(FLOW_DIR)/synth_stat.txt
+	cp $(call FLOW_ORFS_REPORTS,flat)/synchronizer_flops.txt $(FLOW_DIR)/synchronizer_flops.txt
+
+flow-synth: $(FLOW_DIR)/synth.v
+
+# hierarchical trial synthesis for the unit areas
+$(FLOW_DIR)/synth_hier.key: $(FLOW_DIR)/synth.key FORCE
+	@$(FLOW_STAMP) $@ $<
+
+$(FLOW_DIR)/synth_hier_stat.txt: $(FLOW_DIR)/synth_hier.key $(FLOW_DIR)/rtl/stripped
+	rm -rf $(FLOW_DIR)/orfs/*/asap7/quoll_svd/hier
+	$(call FLOW_ORFS,hier,SYNTH_HIERARCHICAL=1 do-yosys-canonicalize do-yosys)
+	cp $(call FLOW_ORFS_REPORTS,hier)/synth_stat.txt $@
+
+$(FLOW_DIR)/unit_areas.key: $(FLOW_DIR)/synth_hier.key FORCE
+	@$(FLOW_STAMP) $@ $< flow/scripts/unit_areas.tcl
+
+$(FLOW_DIR)/unit_areas.txt: $(FLOW_DIR)/unit_areas.key $(FLOW_DIR)/synth_hier_stat.txt
+	tclsh flow/scripts/unit_areas.tcl $(FLOW_DIR)/synth_hier_stat.txt quoll_svd $@
+
+flow-synth-hier: $(FLOW_DIR)/unit_areas.txt
+
+# floorplan
+$(FLOW_DIR)/floorplan.key: $(FLOW_DIR)/synth.key FORCE
+	@$(FLOW_STAMP) $@ $< $(FLOW_COMMON) flow/scripts/floorplan.tcl flow/quoll_svd.pins \
+	  flow/scripts/check_log.sh
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.key $(FLOW_DIR)/synth.v
+	@mkdir -p $(FLOW_DIR)/logs
+	$(call FLOW_OPENROAD,floorplan)
+
+flow-floorplan: $(FLOW_DIR)/floorplan.odb
+
+# power grid
+$(FLOW_DIR)/pdn.key: $(FLOW_DIR)/floorplan.key FORCE
+	@$(FLOW_STAMP) $@ $< flow/scripts/pdn.tcl
+
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.key $(FLOW_DIR)/floorplan.odb
+	$(call FLOW_OPENROAD,pdn)
+
+flow-pdn: $(FLOW_DIR)/pdn.odb
+
+# Write the grid's feed points into the sign-off configuration. Run it after
+# a change of the outline or the grid, and commit the configuration.
+flow-sources: $(FLOW_DIR)/pdn.odb
+	FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit flow/scripts/power_sources.tcl
+
+# scan flops and clock-gate test enables
+$(FLOW_DIR)/scan.key: $(FLOW_DIR)/pdn.key FORCE
+	@$(FLOW_STAMP) $@ $< flow/scripts/scan.tcl
+
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.key $(FLOW_DIR)/pdn.odb
+	$(call FLOW_OPENROAD,scan)
+
+flow-scan: $(FLOW_DIR)/scan.odb
+
+# placement
+$(FLOW_DIR)/place.key: $(FLOW_DIR)/scan.key FORCE
+	@$(FLOW_STAMP) $@ $< flow/scripts/place.tcl
+
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.key $(FLOW_DIR)/scan.odb
+	$(call FLOW_OPENROAD,place)
+
+flow-place: $(FLOW_DIR)/place.odb
+
+# region density at the start and after placement
+$(FLOW_DIR)/regions.key: $(FLOW_DIR)/place.key $(FLOW_DIR)/unit_areas.key FORCE
+	@$(FLOW_STAMP) $@ $(FLOW_DIR)/place.key $(FLOW_DIR)/unit_areas.key flow/scripts/regions.tcl
+
+$(FLOW_DIR)/reports/regions.rpt: $(FLOW_DIR)/regions.key $(FLOW_DIR)/place.odb $(FLOW_DIR)/unit_areas.txt
+	REGIONS_START=$(FLOW_DIR)/scan.odb REGIONS_DB=$(FLOW_DIR)/place.odb \
+	  REGIONS_UNITS=$(FLOW_DIR)/unit_areas.txt REGIONS_REPORT=$@ \
+	  openroad -no_init -no_splash -exit -log $(FLOW_DIR)/logs/regions.log flow/scripts/regions.tcl
+
+flow-regions: $(FLOW_DIR)/reports/regions.rpt
+
+# floorplan and scan targets
+$(FLOW_DIR)/check.key: $(FLOW_DIR)/place.key FORCE
+	@$(FLOW_STAMP) $@ $< scripts/check_floorplan.tcl flow/quoll_svd.pins
+
+$(FLOW_DIR)/check.pass: $(FLOW_DIR)/check.key $(FLOW_DIR)/place.odb
+	rm -f $@
+	CHECK_START=$(FLOW_DIR)/scan.odb CHECK_PLACED=$(FLOW_DIR)/place.odb \
+	  openroad -no_init -no_splash -exit \
+	  -log $(FLOW_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl
+	cp $(FLOW_DIR)/check.key $@
+
+flow-check: $(FLOW_DIR)/check.pass
+
+# The check must reject a placed database with one pin on the wrong edge.
+flow-check-bad-pin: $(FLOW_DIR)/place.odb
+	FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit \
+	  tests/cases/floorplan_moved_pin/make_bad.tcl
+	CHECK_START=$(FLOW_DIR)/scan.odb CHECK_PLACED=$(FLOW_DIR)/bad/moved_pin.odb \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(FLOW_DIR)/logs/check_floorplan_bad_pin.log 2>&1; \
+	  status=$$?; cat $(FLOW_DIR)/logs/check_floorplan_bad_pin.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^FAIL pin_sides" $(FLOW_DIR)/logs/check_floorplan_bad_pin.log; then \
+	    echo "error: check_floorplan did not reject the moved pin"; exit 1; \
+	  fi; echo "check_floorplan rejected the moved pin"
+
+# early sign-off on the placed database
+flow-early: $(FLOW_DIR)/place.odb
+	signoff run signoff/quoll_svd.toml --early $(FLOW_DIR)/place.odb --out build/signoff_early
+
+flow-clean:
+	rm -rf $(FLOW_DIR)
+
+FORCE:

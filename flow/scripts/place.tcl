@@ -1,0 +1,96 @@
+# Quoll-SVD placement
+
+source flow/scripts/load.tcl
+load_stage scan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+
+# cells kept out of optimization
+# These follow the platform's list. DFFHQx4 has no scan twin.
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
+
+# constraints check
+# Unconstrained endpoints, missing port delays and loops stop the flow.
+if {![check_setup -verbose]} {
+  error "check_setup reports problems in the constraints"
+}
+
+# scan enable
+# scan_en reaches every scan flop and clock gate, and both modes hold it
+# constant. Rebuffering a net of that fanout stalls the timing-driven
+# placer, so the net is left alone until the timing repairs are done and is
+# then buffered for slew and load only.
+set scan_enable [get_nets scan_en]
+set_dont_touch $scan_enable
+
+# global placement
+# The placer's own timing repairs stay virtual, which keeps it fast. The
+# repairs that count follow the placement.
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.60
+estimate_parasitics -placement
+
+# electrical and setup repair
+repair_design
+repair_timing -setup -repair_tns 100
+unset_dont_touch $scan_enable
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# timing at the slow corner
+# Clocks are ideal until the tree is built, so hold is only indicative.
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} \
+  > $report_dir/place_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 > $report_dir/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_design_area
+
+# long paths
+# The worst setup endpoints at the slow corner, with the unit (top-level
+# instance) at each end and the number of cells between the two registers.
+proc unit_of {name} {
+  set name [string map {\\ {}} $name]
+  return [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "port"}]
+}
+set ends {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1 -scenes slow] {
+  lappend ends [list [expr {[$path_end slack] * 1e12}] $path_end]
+}
+set long_paths [open $report_dir/place_long_paths.rpt w]
+puts $long_paths [format "%9s %5s  %-16s %-16s %s" slack_ps depth start_unit end_unit "startpoint -> endpoint"]
+foreach item [lrange [lsort -real -index 0 $ends] 0 29] {
+  lassign $item slack path_end
+  set pins [[$path_end path] pins]
+  set start [get_full_name [lindex $pins end]]
+  set end [get_full_name [lindex $pins 0]]
+  set start_cell [get_full_name [[lindex $pins end] instance]]
+  set cells {}
+  foreach pin [lrange $pins 1 end] {
+    set cell [get_full_name [$pin instance]]
+    if {$cell ne $start_cell} {
+      lappend cells $cell
+    }
+  }
+  set depth [llength [lsort -unique $cells]]
+  puts $long_paths [format "%9.1f %5d  %-16s %-16s %s -> %s" $slack $depth [unit_of $start] [unit_of $end] $start $end]
+}
+close $long_paths
+
+if {![check_setup -verbose]} {
+  error "check_setup reports problems after repair"
+}
+
+save_stage place
+
+# congestion
+# A global route of the placed design gives the overflow. It is not kept.
+global_route -allow_congestion -congestion_report_file $report_dir/place_congestion.rpt
