@@ -22,6 +22,11 @@ export CORNER = WC
 # synthesis
 # The stock adder map and ABC's own pass inside synth gave slow arithmetic
 # on this kit, so both are off and the delay script maps the logic once.
+# ABC maps for 650 ps, not the 889 ps period, because its model has no
+# wires, no uncertainty and no derate. At 889 ps the first placement missed
+# by 214 ps; at 650 ps by 184 ps, for 4% more cells.
+export ABC_CLOCK_PERIOD_IN_PS = 650
+
 export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/scripts/synth.tcl
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =

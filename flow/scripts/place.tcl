@@ -27,17 +27,24 @@ set scan_enable [get_nets scan_en]
 set_dont_touch $scan_enable
 
 # global placement
-# The placer's own timing repairs stay virtual, which keeps it fast. The
-# repairs that count follow the placement.
+# The placement is wirelength driven. The timing-driven placer's virtual
+# repair made no progress row in 30 minutes on this netlist, so the timing
+# repairs follow the placement instead.
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.60
+global_placement -density 0.60
 estimate_parasitics -placement
 
 # electrical and setup repair
 repair_design
 repair_timing -setup -repair_tns 100
 unset_dont_touch $scan_enable
+
+# buffer the scan enable
+# repair_design leaves a net under case analysis alone, so the case is
+# lifted while scan_en gets its buffer tree.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
