@@ -39,16 +39,52 @@ SRAM rests on the kit's typical-only SRAM views and is an estimate.
      - ``synthesis_first.rst``, ``floorplan_regions.rst``
    * - ``flow-1``
      - ``7f05859843c2``
-     - placement
-     - FLOW1_CELLS
-     - FLOW1_AREA
-     - FLOW1_UTIL
-     - FLOW1_WNS
-     - FLOW1_TNS
-     - FLOW1_HOLD
-     - FLOW1_OVERFLOW
+     - global placement, stopped
+     - 258,948
+     - 33,654
+     - 46.1% (start)
+     - not reached
+     - not reached
+     - not reached
+     - not run
      - not run
      - ``place_first.rst``
+   * - ``flow-2``
+     - ``LANES = 1``
+     - global placement, stopped
+     - 174,027
+     - 24,671 (scan flops)
+     - 46.1% (start)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - ``place_first.rst``
+   * - ``flow-3``
+     - ``LANES = 1``
+     - placement (wirelength driven, repaired)
+     - 174,027 synthesized, 181,813 placed
+     - 29,433
+     - 47%
+     - -218
+     - -467
+     - -29 (ideal clocks)
+     - not run
+     - not run
+     - ``place_untimed.rst``
+   * - ``flow-4``
+     - ``LANES = 1``, ABC at 650 ps
+     - placement (wirelength driven, repaired)
+     - 180,250 synthesized
+     - 29,658
+     - 47%
+     - -193
+     - -310
+     - -28 (ideal clocks)
+     - not run
+     - not run
+     - ``place_untimed.rst``
 
 No run has reached detailed routing, so there is no DRC count. The grid's
 sizes are derived in ``power_grid.rst``.

@@ -6,8 +6,8 @@ synthesis, floorplan, power grid and scan, and stopped in global placement.
 Run ``flow-2`` took the RTL at ``LANES = 1`` (``b990ab28fefc``), which the
 RTL adopted after ``synth-1``, through placement.
 
-flow-1: the placer stalled on the scan enable
----------------------------------------------
+flow-1: the placer was stopped in its first timing iteration
+------------------------------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -44,4 +44,13 @@ printed a progress row every two to three minutes (16,900 pins a row of
 169,510). Whether ``scan_en`` alone caused the stall was not isolated,
 since the netlist of ``flow-2`` is also a third smaller.
 
-FLOW2_SECTION
+flow-2: the timing-driven placer was too slow at one lane
+---------------------------------------------------------
+
+``flow-2`` on the one-lane netlist (174,027 cells) repaired about 16,900 of
+169,510 pins per progress row of the placer's first virtual repair, one row
+every two to three minutes, so one timing iteration took about 25 minutes.
+It was stopped after 65 minutes in placement, still in that repair. Since
+wirelength-driven placement followed by the same repairs finishes the whole
+stage in about 25 minutes, ``place.tcl`` now places that way (runs
+``flow-3`` and ``flow-4``).
