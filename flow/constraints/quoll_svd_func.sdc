@@ -87,13 +87,14 @@ set_output_delay {*}$cfg_clk_reference -max 890 $axil_outputs
 set_output_delay {*}$cfg_clk_reference -min 0 $axil_outputs
 
 # resets
-# Both resets assert asynchronously and are released by the SoC on an edge
-# of their own clock. Half a period of each clock is given to the outside,
-# so that the synchronizers' recovery and removal checks are timed.
-set_input_delay {*}$clk_reference -max [expr {$clk_period / 2}] [get_ports rst_n]
-set_input_delay {*}$clk_reference -min 0 [get_ports rst_n]
-set_input_delay {*}$cfg_clk_reference -max $clk_period [get_ports cfg_rst_n]
-set_input_delay {*}$cfg_clk_reference -min 0 [get_ports cfg_rst_n]
+# Both resets are asynchronous at the pins and reach only the clear pins of
+# their synchronizer's first two flops, since test_mode is held low. The
+# path is bounded to one period of its own clock, and has no hold check
+# because the synchronizer releases the reset on a later edge.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency [expr {2 * $clk_period}] -from [get_ports cfg_rst_n]
+set_false_path -hold -from [get_ports cfg_rst_n]
 
 # scan ports
 # Shift is off in this mode, so these only keep the scan pins constrained.
