@@ -39,6 +39,7 @@ are estimates.
 | static IR drop | 1.0% per rail | not run (hand estimate 0.27%) | `runs/power_grid.rst` |
 | global-route overflow | 0 | not measured | |
 | scan | 16 chains | flops swapped, chains not stitched | |
+| early sign-off (lock, placement taps, sdc, constrained, exceptions) | pass | SIGNOFF PARTIAL, all judged items pass | `make early` on run `flow-4` |
 | sign-off | SIGNOFF PASS | not run past `--only` and `--early` | |
 
 ## Status
