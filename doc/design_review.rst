@@ -81,13 +81,15 @@ First review
      - high
      - The outline and region widths come from a hierarchical trial
        synthesis, with no region above 55% at the start.
-     - planned: trial synthesis and placement in ``runs/``
+     - hierarchical trial and region densities in the run records
+       (synthesis and floorplan regions); global-route overflow planned
    * - DR-10
      - Four CORDIC iterations a cycle do not fit 889 ps, and two loop
        stages were missing.
      - medium
      - Two iterations a cycle and a loop table with every stage.
-     - ``scripts/step_loop.sh`` (55 cycles); placed timing planned
+     - ``scripts/step_loop.sh`` (55 cycles); placed timing misses by
+       193 ps (run ``flow-4``), still open
    * - DR-11
      - The IR-drop split gave the partition too much and the SoC too
        little.
