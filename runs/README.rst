@@ -50,10 +50,10 @@ SRAM rests on the kit's typical-only SRAM views and is an estimate.
      - not run
      - ``place_first.rst``
    * - ``flow-2``
-     - ``LANES = 1``
+     - ``b990ab28fefc`` (``LANES = 1``), ABC at 650 ps
      - global placement, stopped
-     - 174,027
-     - 24,671 (scan flops)
+     - 180,250
+     - 24,551 (scan flops)
      - 46.1% (start)
      - not reached
      - not reached
@@ -84,7 +84,7 @@ SRAM rests on the kit's typical-only SRAM views and is an estimate.
      - -28 (ideal clocks)
      - not run
      - not run
-     - ``place_untimed.rst``
+     - ``place_untimed.rst``, ``place_checks.rst``
 
 No run has reached detailed routing, so there is no DRC count. The grid's
 sizes are derived in ``power_grid.rst``.

@@ -47,7 +47,8 @@ since the netlist of ``flow-2`` is also a third smaller.
 flow-2: the timing-driven placer was too slow at one lane
 ---------------------------------------------------------
 
-``flow-2`` on the one-lane netlist (174,027 cells) repaired about 16,900 of
+``flow-2`` on the one-lane netlist (180,250 cells, ABC mapped for 650 ps,
+die 282.852 x 226.260 um) repaired about 16,900 of
 169,510 pins per progress row of the placer's first virtual repair, one row
 every two to three minutes, so one timing iteration took about 25 minutes.
 It was stopped after 65 minutes in placement, still in that repair. Since

@@ -43,7 +43,8 @@ At one lane
 -----------
 
 The RTL has since been set to ``LANES = 1``. Run ``flow-2`` synthesized it
-(``b990ab28fefc``) with the same scripts.
+(``b990ab28fefc``) with the same scripts, except that ABC mapped for 650 ps
+(``ABC_CLOCK_PERIOD_IN_PS``) instead of the 889 ps period.
 
 .. list-table::
    :header-rows: 1

@@ -24,6 +24,15 @@ model = ["tb/macros/fakeram_256x64.v"]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
 
+# The SDC bounds both reset pins as asynchronous inputs in functional mode.
+# In scan shift they are timed as inputs, with test_mode bypassing the
+# synchronizers.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each asserted at the clear pins of its own two-stage reset_sync and released through it"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,9 +1,9 @@
 # Synthesis copy of the RTL without immediate assertions
 
 # Yosys's Verilog reader cannot parse an immediate assertion with an else
-# branch ("assert (x) else $error(...);"), and the slang reader drops them
-# but maps some generate-block nets wrongly (rotator_angles gets conflicting
-# drivers). The flow therefore reads copies of the RTL in which each
+# branch ("assert (x) else $error(...);"). The slang reader drops them, but
+# it read an earlier rotator_angles differently from simulation, so the
+# flow keeps Yosys's own reader and reads copies of the RTL in which each
 # assertion statement, up to its semicolon, is replaced by an empty
 # statement. Newlines are kept, so line numbers stay those of the RTL.
 # Run with tclsh:
