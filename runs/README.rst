@@ -86,5 +86,18 @@ SRAM rests on the kit's typical-only SRAM views and is an estimate.
      - not run
      - ``place_untimed.rst``, ``place_checks.rst``
 
+   * - ``flow-5``
+     - ``LANES = 1``, ABC at 650 ps
+     - placement with a tie cell per constant load
+     - 180,250 synthesized, 181,947 placed
+     - 29,665
+     - 47%
+     - -191
+     - -308
+     - -16 (ideal clocks)
+     - not reported
+     - not run
+     - ``place_untimed.rst``
+
 No run has reached detailed routing, so there is no DRC count. The grid's
 sizes are derived in ``power_grid.rst``.

@@ -68,6 +68,18 @@ maps adders through a Kogge-Stone carry unit. The carry trees therefore do
 not survive ABC's restructuring, and the 889 ps period cannot be met with
 this mapping however the placement is tuned.
 
+flow-5: tie cells
+-----------------
+
+``flow-5`` repeated the placement of ``flow-4``'s scan database with the
+current ``place.tcl``, which gives every constant load its own tie cell and
+checks the constraints without the missing-input-delay test. The setup
+figures barely moved (WNS -191 ps, TNS -308 ns), and the final
+``repair_design`` found 5 slew and 1 capacitance violations, against 80
+and 9 in ``flow-3``. The global route at the end of the script wrote no
+congestion report, and its summary is not in the log, so the overflow is
+not known.
+
 What follows
 ------------
 
