@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/quoll_svd.toml
 
-.PHONY: all cases check-model bench mutants step-loop ci signoff clean
+.PHONY: all cases check-model bench mutants coverage fourstate fourstate-bad step-loop ci signoff clean
 
 all: bench
 
@@ -24,6 +24,18 @@ bench:
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_mutants
 
+# Run the testbench and line and branch coverage through sign-off
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage --out build/signoff_coverage
+
+# Simulate the reset in four states with iverilog
+fourstate:
+	PYTHON=$(PYTHON) tests/fourstate/run.sh
+
+# The same with one control output forced to x, which must fail
+fourstate-bad:
+	PYTHON=$(PYTHON) tests/fourstate/run.sh bad
+
 # Measure the step loop on the RTL
 step-loop:
 	scripts/step_loop.sh
@@ -35,8 +47,10 @@ ci:
 	@echo "ci: model check"
 	$(PYTHON) tests/model/check_model.py
 	$(PYTHON) tests/model/check_cases.py
-	@echo "ci: sign-off lock, design, bench, mutants"
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/ci_signoff_bench
+	@echo "ci: sign-off lock, design, bench, mutants, coverage"
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/ci_signoff_bench
+	@echo "ci: four-state reset, and its forced x"
+	$(MAKE) fourstate fourstate-bad
 	@echo "ci: step loop"
 	scripts/step_loop.sh
 	@echo "ci: flow through global placement and the floorplan targets"

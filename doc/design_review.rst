@@ -55,7 +55,9 @@ First review
      - medium
      - Capacity sums in Q13.3 and port energies with shared exponents,
        sized for 68 groups at full scale.
-     - bench run ``fullscale`` (S_4 reaches 39,168 of 65,535)
+     - bench run ``fullscale`` (S_4 reaches 39,168 of 65,535 after 68
+       groups, and a user of 130 groups saturates S_4 at 65,535 and G at
+       127)
    * - DR-6
      - A ``clk``-domain reset in mid-group let a partial group through and
        cut a waiting report.

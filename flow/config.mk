@@ -21,16 +21,15 @@ export CORNER = WC
 
 # synthesis
 # The stock adder map and ABC's own pass inside synth gave slow arithmetic
-# on this kit, so both are off and the delay script maps the logic once.
-# ABC maps for 650 ps, not the 889 ps period, because its model has no
-# wires, no uncertainty and no derate. At 889 ps the first placement missed
-# by 214 ps; at 650 ps by 184 ps, for 4% more cells.
-export ABC_CLOCK_PERIOD_IN_PS = 650
+# on this kit, so both are off and ABC maps the logic once, with the
+# platform's area script. That script maps for delay with gate sizing and
+# gave 25 to 30 gate levels where the speed script left 30 to 35. Neither
+# script reads the clock period, so ABC_CLOCK_PERIOD_IN_PS changes nothing.
+export ABC_AREA = 1
 
 export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/scripts/synth.tcl
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
-export ABC_AREA = 0
 export SYNTH_HIERARCHICAL ?= 0
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L

@@ -2,7 +2,11 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR := build/flow
-FLOW_THREADS := 8
+# Thread counts are fixed, because a stage repeats exactly only at the
+# same count. The stages up to placement run on four threads and the
+# routing stages on eight.
+FLOW_THREADS := 4
+FLOW_ROUTE_THREADS := 8
 FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
 FLOW_SDC := flow/constraints/quoll_svd_func.sdc
 FLOW_SHIFT_SDC := flow/constraints/quoll_svd_scan_shift.sdc
@@ -30,14 +34,14 @@ FLOW_ORFS_REPORTS = $(FLOW_DIR)/orfs/reports/asap7/quoll_svd/$(1)
 
 FLOW_OPENROAD = FLOW_DIR=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) \
   FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) \
-  openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit \
+  openroad -threads $(or $(2),$(FLOW_THREADS)) -no_init -no_splash -exit \
   -log $(FLOW_DIR)/logs/$(1).log flow/scripts/$(1).tcl \
   && flow/scripts/check_log.sh $(FLOW_DIR)/logs/$(1).log
 
 FLOW_COMMON := flow/scripts/load.tcl $(FLOW_SDC)
 
 .PHONY: flow flow-synth flow-synth-hier flow-floorplan flow-pdn flow-scan \
-  flow-sources flow-place flow-regions flow-check flow-check-bad-pin flow-early flow-clean \
+  flow-sources flow-place flow-cts flow-grt flow-route flow-final flow-gds flow-views flow-check-overflow flow-regions flow-check flow-check-bad-pin flow-early flow-clean \
   check-floorplan early FORCE
 
 flow: flow-check flow-regions flow-early
@@ -163,6 +167,72 @@ flow-check-bad-pin: $(FLOW_DIR)/place.odb
 # early sign-off on the placed database
 flow-early: $(FLOW_DIR)/place.odb
 	signoff run signoff/quoll_svd.toml --early $(FLOW_DIR)/place.odb --out build/signoff_early
+
+# clock trees
+$(FLOW_DIR)/cts.key: $(FLOW_DIR)/stitch.key FORCE
+	@$(FLOW_STAMP) $@ $< flow/scripts/cts.tcl
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.key $(FLOW_DIR)/stitch.odb
+	$(call FLOW_OPENROAD,cts,$(FLOW_ROUTE_THREADS))
+
+flow-cts: $(FLOW_DIR)/cts.odb
+
+# global routing and the overflow of the central network
+$(FLOW_DIR)/grt.key: $(FLOW_DIR)/cts.key FORCE
+	@$(FLOW_STAMP) $@ $< flow/scripts/grt.tcl
+
+$(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.key $(FLOW_DIR)/cts.odb
+	$(call FLOW_OPENROAD,grt,$(FLOW_ROUTE_THREADS))
+
+flow-grt: $(FLOW_DIR)/grt.odb
+
+# detailed routing and filler
+$(FLOW_DIR)/route.key: $(FLOW_DIR)/grt.key FORCE
+	@$(FLOW_STAMP) $@ $< flow/scripts/route.tcl
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key $(FLOW_DIR)/grt.odb
+	$(call FLOW_OPENROAD,route,$(FLOW_ROUTE_THREADS))
+
+flow-route: $(FLOW_DIR)/route.odb
+
+# final database, netlist, DEF, SPEF and reports
+$(FLOW_DIR)/final.key: $(FLOW_DIR)/route.key FORCE
+	@$(FLOW_STAMP) $@ $< flow/scripts/final.tcl
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key $(FLOW_DIR)/route.odb
+	$(call FLOW_OPENROAD,final,$(FLOW_ROUTE_THREADS))
+
+flow-final: $(FLOW_DIR)/final.odb
+
+# GDS
+# The flow's own merge streams the DEF with the kit's cell layouts. The
+# SRAM models have no layout, so their cells stay empty.
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
+	rm -rf $(call FLOW_ORFS_RESULTS,final)
+	mkdir -p $(call FLOW_ORFS_RESULTS,final)
+	cp $(FLOW_DIR)/final.def $(call FLOW_ORFS_RESULTS,final)/6_final.def
+	$(call FLOW_ORFS,final,GDS_ALLOW_EMPTY=fake.* do-gds)
+	cp $(call FLOW_ORFS_RESULTS,final)/6_final.gds $@
+
+flow-gds: $(FLOW_DIR)/final.gds
+
+# hand-off views
+# Each corner's timing model is written in a session of its own.
+$(FLOW_DIR)/views/quoll_svd_slow.lib: $(FLOW_DIR)/final.gds flow/scripts/views.tcl
+	VIEW_CORNER=slow $(call FLOW_OPENROAD,views,$(FLOW_ROUTE_THREADS))
+
+$(FLOW_DIR)/views/quoll_svd_fast.lib: $(FLOW_DIR)/final.gds flow/scripts/views.tcl
+	VIEW_CORNER=fast FLOW_DIR=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) FLOW_SDC=$(FLOW_SDC) \
+	  FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) openroad -threads $(FLOW_ROUTE_THREADS) -no_init -no_splash -exit \
+	  -log $(FLOW_DIR)/logs/views_fast.log flow/scripts/views.tcl
+
+flow-views: $(FLOW_DIR)/views/quoll_svd_slow.lib $(FLOW_DIR)/views/quoll_svd_fast.lib
+
+# central-network overflow at global routing
+flow-check-overflow: $(FLOW_DIR)/grt.odb
+	CHECK_DB=$(FLOW_DIR)/grt.odb CHECK_LOG=$(FLOW_DIR)/logs/grt.log \
+	  CHECK_CONGESTION=$(FLOW_DIR)/reports/grt_congestion_final.rpt \
+	  openroad -no_init -no_splash -exit -log $(FLOW_DIR)/logs/check_overflow.log scripts/check_overflow.tcl
 
 flow-clean:
 	rm -rf $(FLOW_DIR)

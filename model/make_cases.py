@@ -200,6 +200,18 @@ def make_corner(rng):
     beats += realistic_group(rng, 127, first=1, last=0)
     beats += realistic_group(rng, 127, first=1, last=1)
 
+    # Send dropped groups of one to three beats back to back, so that each
+    # closes while the slot sequence of the one before is still running.
+    channel = realistic_channel(rng, noise)
+    res = st.estimates(rng, channel, 1, noise)
+    beats += st.group_beats(res, 13, noise, 1, 0, counts=[1, 0, 0, 0])
+    beats += st.group_beats(res, 13, noise, 0, 1, counts=[1, 1, 0, 0])
+    beats += st.group_beats(res, 14, noise, 1, 0, counts=[1, 1, 1, 0])
+    beats += realistic_group(rng, 14, first=0, last=0)
+    beats += st.group_beats(res, 14, noise, 0, 1, counts=[0, 1, 0, 0])
+    for user in (15, 16, 17):
+        beats += st.group_beats(res, user, noise, 0, 1, counts=[1, 0, 0, 0])
+
     case.add_segment(beats)
     return case
 
@@ -217,6 +229,9 @@ def review_case_groups(rng, user):
         channel = st.channel_from_svd(rng, np.sqrt(noise * np.array(layers)), v)
         groups += st.group_beats([channel] * RES, user, noise, first, last)
     return groups
+
+
+SATURATING_GROUPS = 130
 
 
 def make_fullscale(rng):
@@ -239,6 +254,13 @@ def make_fullscale(rng):
 
     for k in range(3):
         beats += realistic_group(rng, 42, first=int(k == 0), last=int(k == 2))
+
+    # S_4 saturates after 114 such groups and G after 127
+    for k in range(SATURATING_GROUPS):
+        v = st.unitary(rng, 4)
+        channel = st.unitary(rng, 8)[:, :4] @ v.conj().T * 30000
+        beats += st.group_beats([channel] * 4, 43, 0, int(k == 0),
+                                int(k == SATURATING_GROUPS - 1))
     case.add_segment(beats)
     return case
 
@@ -254,7 +276,8 @@ def make_counters(rng):
 
 
 def make_ingest48(rng):
-    case = Case(threshold=0, sweep_cap=6, case_value=48)
+    # SWEEP_CAP is written as 7, which is used as 6
+    case = Case(threshold=0, sweep_cap=7, case_value=48)
     beats = []
     for k in range(40):
         beats += realistic_group(rng, 50 + k, count=48)

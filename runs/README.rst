@@ -99,5 +99,18 @@ SRAM rests on the kit's typical-only SRAM views and is an estimate.
      - not run
      - ``place_untimed.rst``
 
+   * - ``flow-6``
+     - ``LANES = 1``, ABC area script
+     - placement, four threads
+     - 193,218 synthesized, 194,593 placed
+     - 30,049
+     - 47%
+     - -32
+     - -0.13
+     - -16 (ideal clocks)
+     - not reported
+     - not run
+     - ``synthesis_area_script.rst``
+
 No run has reached detailed routing, so there is no DRC count. The grid's
 sizes are derived in ``power_grid.rst``.

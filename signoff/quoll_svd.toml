@@ -55,6 +55,7 @@ sources.VDD = [
   ["M7", 4.780, 166.080],
   ["M7", 4.780, 186.080],
   ["M7", 4.780, 206.080],
+  ["M7", 4.780, 226.080],
   ["M7", 10.180, 6.080],
   ["M7", 10.180, 26.080],
   ["M7", 10.180, 46.080],
@@ -66,6 +67,7 @@ sources.VDD = [
   ["M7", 10.180, 166.080],
   ["M7", 10.180, 186.080],
   ["M7", 10.180, 206.080],
+  ["M7", 10.180, 226.080],
   ["M7", 15.580, 6.080],
   ["M7", 15.580, 26.080],
   ["M7", 15.580, 46.080],
@@ -77,6 +79,7 @@ sources.VDD = [
   ["M7", 15.580, 166.080],
   ["M7", 15.580, 186.080],
   ["M7", 15.580, 206.080],
+  ["M7", 15.580, 226.080],
   ["M7", 20.980, 6.080],
   ["M7", 20.980, 26.080],
   ["M7", 20.980, 46.080],
@@ -88,6 +91,7 @@ sources.VDD = [
   ["M7", 20.980, 166.080],
   ["M7", 20.980, 186.080],
   ["M7", 20.980, 206.080],
+  ["M7", 20.980, 226.080],
   ["M7", 26.380, 6.080],
   ["M7", 26.380, 26.080],
   ["M7", 26.380, 46.080],
@@ -99,6 +103,7 @@ sources.VDD = [
   ["M7", 26.380, 166.080],
   ["M7", 26.380, 186.080],
   ["M7", 26.380, 206.080],
+  ["M7", 26.380, 226.080],
   ["M7", 31.780, 6.080],
   ["M7", 31.780, 26.080],
   ["M7", 31.780, 46.080],
@@ -110,6 +115,7 @@ sources.VDD = [
   ["M7", 31.780, 166.080],
   ["M7", 31.780, 186.080],
   ["M7", 31.780, 206.080],
+  ["M7", 31.780, 226.080],
   ["M7", 37.180, 6.080],
   ["M7", 37.180, 26.080],
   ["M7", 37.180, 46.080],
@@ -121,6 +127,7 @@ sources.VDD = [
   ["M7", 37.180, 166.080],
   ["M7", 37.180, 186.080],
   ["M7", 37.180, 206.080],
+  ["M7", 37.180, 226.080],
   ["M7", 42.580, 6.080],
   ["M7", 42.580, 26.080],
   ["M7", 42.580, 46.080],
@@ -132,6 +139,7 @@ sources.VDD = [
   ["M7", 42.580, 166.080],
   ["M7", 42.580, 186.080],
   ["M7", 42.580, 206.080],
+  ["M7", 42.580, 226.080],
   ["M7", 47.980, 6.080],
   ["M7", 47.980, 26.080],
   ["M7", 47.980, 46.080],
@@ -143,6 +151,7 @@ sources.VDD = [
   ["M7", 47.980, 166.080],
   ["M7", 47.980, 186.080],
   ["M7", 47.980, 206.080],
+  ["M7", 47.980, 226.080],
   ["M7", 53.380, 6.080],
   ["M7", 53.380, 26.080],
   ["M7", 53.380, 46.080],
@@ -154,6 +163,7 @@ sources.VDD = [
   ["M7", 53.380, 166.080],
   ["M7", 53.380, 186.080],
   ["M7", 53.380, 206.080],
+  ["M7", 53.380, 226.080],
   ["M7", 58.780, 6.080],
   ["M7", 58.780, 26.080],
   ["M7", 58.780, 46.080],
@@ -165,6 +175,7 @@ sources.VDD = [
   ["M7", 58.780, 166.080],
   ["M7", 58.780, 186.080],
   ["M7", 58.780, 206.080],
+  ["M7", 58.780, 226.080],
   ["M7", 64.180, 6.080],
   ["M7", 64.180, 26.080],
   ["M7", 64.180, 46.080],
@@ -176,6 +187,7 @@ sources.VDD = [
   ["M7", 64.180, 166.080],
   ["M7", 64.180, 186.080],
   ["M7", 64.180, 206.080],
+  ["M7", 64.180, 226.080],
   ["M7", 69.580, 6.080],
   ["M7", 69.580, 26.080],
   ["M7", 69.580, 46.080],
@@ -187,6 +199,7 @@ sources.VDD = [
   ["M7", 69.580, 166.080],
   ["M7", 69.580, 186.080],
   ["M7", 69.580, 206.080],
+  ["M7", 69.580, 226.080],
   ["M7", 74.980, 6.080],
   ["M7", 74.980, 26.080],
   ["M7", 74.980, 46.080],
@@ -198,6 +211,7 @@ sources.VDD = [
   ["M7", 74.980, 166.080],
   ["M7", 74.980, 186.080],
   ["M7", 74.980, 206.080],
+  ["M7", 74.980, 226.080],
   ["M7", 80.380, 6.080],
   ["M7", 80.380, 26.080],
   ["M7", 80.380, 46.080],
@@ -209,6 +223,7 @@ sources.VDD = [
   ["M7", 80.380, 166.080],
   ["M7", 80.380, 186.080],
   ["M7", 80.380, 206.080],
+  ["M7", 80.380, 226.080],
   ["M7", 85.780, 6.080],
   ["M7", 85.780, 26.080],
   ["M7", 85.780, 46.080],
@@ -220,6 +235,7 @@ sources.VDD = [
   ["M7", 85.780, 166.080],
   ["M7", 85.780, 186.080],
   ["M7", 85.780, 206.080],
+  ["M7", 85.780, 226.080],
   ["M7", 91.180, 6.080],
   ["M7", 91.180, 26.080],
   ["M7", 91.180, 46.080],
@@ -231,6 +247,7 @@ sources.VDD = [
   ["M7", 91.180, 166.080],
   ["M7", 91.180, 186.080],
   ["M7", 91.180, 206.080],
+  ["M7", 91.180, 226.080],
   ["M7", 96.580, 6.080],
   ["M7", 96.580, 26.080],
   ["M7", 96.580, 46.080],
@@ -242,6 +259,7 @@ sources.VDD = [
   ["M7", 96.580, 166.080],
   ["M7", 96.580, 186.080],
   ["M7", 96.580, 206.080],
+  ["M7", 96.580, 226.080],
   ["M7", 101.980, 6.080],
   ["M7", 101.980, 26.080],
   ["M7", 101.980, 46.080],
@@ -253,6 +271,7 @@ sources.VDD = [
   ["M7", 101.980, 166.080],
   ["M7", 101.980, 186.080],
   ["M7", 101.980, 206.080],
+  ["M7", 101.980, 226.080],
   ["M7", 107.380, 6.080],
   ["M7", 107.380, 26.080],
   ["M7", 107.380, 46.080],
@@ -264,6 +283,7 @@ sources.VDD = [
   ["M7", 107.380, 166.080],
   ["M7", 107.380, 186.080],
   ["M7", 107.380, 206.080],
+  ["M7", 107.380, 226.080],
   ["M7", 112.780, 6.080],
   ["M7", 112.780, 26.080],
   ["M7", 112.780, 46.080],
@@ -275,6 +295,7 @@ sources.VDD = [
   ["M7", 112.780, 166.080],
   ["M7", 112.780, 186.080],
   ["M7", 112.780, 206.080],
+  ["M7", 112.780, 226.080],
   ["M7", 118.180, 6.080],
   ["M7", 118.180, 26.080],
   ["M7", 118.180, 46.080],
@@ -286,6 +307,7 @@ sources.VDD = [
   ["M7", 118.180, 166.080],
   ["M7", 118.180, 186.080],
   ["M7", 118.180, 206.080],
+  ["M7", 118.180, 226.080],
   ["M7", 123.580, 6.080],
   ["M7", 123.580, 26.080],
   ["M7", 123.580, 46.080],
@@ -297,6 +319,7 @@ sources.VDD = [
   ["M7", 123.580, 166.080],
   ["M7", 123.580, 186.080],
   ["M7", 123.580, 206.080],
+  ["M7", 123.580, 226.080],
   ["M7", 128.980, 6.080],
   ["M7", 128.980, 26.080],
   ["M7", 128.980, 46.080],
@@ -308,6 +331,7 @@ sources.VDD = [
   ["M7", 128.980, 166.080],
   ["M7", 128.980, 186.080],
   ["M7", 128.980, 206.080],
+  ["M7", 128.980, 226.080],
   ["M7", 134.380, 6.080],
   ["M7", 134.380, 26.080],
   ["M7", 134.380, 46.080],
@@ -319,6 +343,7 @@ sources.VDD = [
   ["M7", 134.380, 166.080],
   ["M7", 134.380, 186.080],
   ["M7", 134.380, 206.080],
+  ["M7", 134.380, 226.080],
   ["M7", 139.780, 6.080],
   ["M7", 139.780, 26.080],
   ["M7", 139.780, 46.080],
@@ -330,6 +355,7 @@ sources.VDD = [
   ["M7", 139.780, 166.080],
   ["M7", 139.780, 186.080],
   ["M7", 139.780, 206.080],
+  ["M7", 139.780, 226.080],
   ["M7", 145.180, 6.080],
   ["M7", 145.180, 26.080],
   ["M7", 145.180, 46.080],
@@ -341,6 +367,7 @@ sources.VDD = [
   ["M7", 145.180, 166.080],
   ["M7", 145.180, 186.080],
   ["M7", 145.180, 206.080],
+  ["M7", 145.180, 226.080],
   ["M7", 150.580, 6.080],
   ["M7", 150.580, 26.080],
   ["M7", 150.580, 46.080],
@@ -352,6 +379,7 @@ sources.VDD = [
   ["M7", 150.580, 166.080],
   ["M7", 150.580, 186.080],
   ["M7", 150.580, 206.080],
+  ["M7", 150.580, 226.080],
   ["M7", 155.980, 6.080],
   ["M7", 155.980, 26.080],
   ["M7", 155.980, 46.080],
@@ -363,6 +391,7 @@ sources.VDD = [
   ["M7", 155.980, 166.080],
   ["M7", 155.980, 186.080],
   ["M7", 155.980, 206.080],
+  ["M7", 155.980, 226.080],
   ["M7", 161.380, 6.080],
   ["M7", 161.380, 26.080],
   ["M7", 161.380, 46.080],
@@ -374,6 +403,7 @@ sources.VDD = [
   ["M7", 161.380, 166.080],
   ["M7", 161.380, 186.080],
   ["M7", 161.380, 206.080],
+  ["M7", 161.380, 226.080],
   ["M7", 166.780, 6.080],
   ["M7", 166.780, 26.080],
   ["M7", 166.780, 46.080],
@@ -385,6 +415,7 @@ sources.VDD = [
   ["M7", 166.780, 166.080],
   ["M7", 166.780, 186.080],
   ["M7", 166.780, 206.080],
+  ["M7", 166.780, 226.080],
   ["M7", 172.180, 6.080],
   ["M7", 172.180, 26.080],
   ["M7", 172.180, 46.080],
@@ -396,6 +427,7 @@ sources.VDD = [
   ["M7", 172.180, 166.080],
   ["M7", 172.180, 186.080],
   ["M7", 172.180, 206.080],
+  ["M7", 172.180, 226.080],
   ["M7", 177.580, 6.080],
   ["M7", 177.580, 26.080],
   ["M7", 177.580, 46.080],
@@ -407,6 +439,7 @@ sources.VDD = [
   ["M7", 177.580, 166.080],
   ["M7", 177.580, 186.080],
   ["M7", 177.580, 206.080],
+  ["M7", 177.580, 226.080],
   ["M7", 182.980, 6.080],
   ["M7", 182.980, 26.080],
   ["M7", 182.980, 46.080],
@@ -418,6 +451,7 @@ sources.VDD = [
   ["M7", 182.980, 166.080],
   ["M7", 182.980, 186.080],
   ["M7", 182.980, 206.080],
+  ["M7", 182.980, 226.080],
   ["M7", 188.380, 6.080],
   ["M7", 188.380, 26.080],
   ["M7", 188.380, 46.080],
@@ -429,6 +463,7 @@ sources.VDD = [
   ["M7", 188.380, 166.080],
   ["M7", 188.380, 186.080],
   ["M7", 188.380, 206.080],
+  ["M7", 188.380, 226.080],
   ["M7", 193.780, 6.080],
   ["M7", 193.780, 26.080],
   ["M7", 193.780, 46.080],
@@ -440,6 +475,7 @@ sources.VDD = [
   ["M7", 193.780, 166.080],
   ["M7", 193.780, 186.080],
   ["M7", 193.780, 206.080],
+  ["M7", 193.780, 226.080],
   ["M7", 199.180, 6.080],
   ["M7", 199.180, 26.080],
   ["M7", 199.180, 46.080],
@@ -451,6 +487,7 @@ sources.VDD = [
   ["M7", 199.180, 166.080],
   ["M7", 199.180, 186.080],
   ["M7", 199.180, 206.080],
+  ["M7", 199.180, 226.080],
   ["M7", 204.580, 6.080],
   ["M7", 204.580, 26.080],
   ["M7", 204.580, 46.080],
@@ -462,6 +499,7 @@ sources.VDD = [
   ["M7", 204.580, 166.080],
   ["M7", 204.580, 186.080],
   ["M7", 204.580, 206.080],
+  ["M7", 204.580, 226.080],
   ["M7", 209.980, 6.080],
   ["M7", 209.980, 26.080],
   ["M7", 209.980, 46.080],
@@ -473,6 +511,7 @@ sources.VDD = [
   ["M7", 209.980, 166.080],
   ["M7", 209.980, 186.080],
   ["M7", 209.980, 206.080],
+  ["M7", 209.980, 226.080],
   ["M7", 215.380, 6.080],
   ["M7", 215.380, 26.080],
   ["M7", 215.380, 46.080],
@@ -484,6 +523,7 @@ sources.VDD = [
   ["M7", 215.380, 166.080],
   ["M7", 215.380, 186.080],
   ["M7", 215.380, 206.080],
+  ["M7", 215.380, 226.080],
   ["M7", 220.780, 6.080],
   ["M7", 220.780, 26.080],
   ["M7", 220.780, 46.080],
@@ -495,6 +535,7 @@ sources.VDD = [
   ["M7", 220.780, 166.080],
   ["M7", 220.780, 186.080],
   ["M7", 220.780, 206.080],
+  ["M7", 220.780, 226.080],
   ["M7", 226.180, 6.080],
   ["M7", 226.180, 26.080],
   ["M7", 226.180, 46.080],
@@ -506,6 +547,7 @@ sources.VDD = [
   ["M7", 226.180, 166.080],
   ["M7", 226.180, 186.080],
   ["M7", 226.180, 206.080],
+  ["M7", 226.180, 226.080],
   ["M7", 231.580, 6.080],
   ["M7", 231.580, 26.080],
   ["M7", 231.580, 46.080],
@@ -517,6 +559,7 @@ sources.VDD = [
   ["M7", 231.580, 166.080],
   ["M7", 231.580, 186.080],
   ["M7", 231.580, 206.080],
+  ["M7", 231.580, 226.080],
   ["M7", 236.980, 6.080],
   ["M7", 236.980, 26.080],
   ["M7", 236.980, 46.080],
@@ -528,6 +571,7 @@ sources.VDD = [
   ["M7", 236.980, 166.080],
   ["M7", 236.980, 186.080],
   ["M7", 236.980, 206.080],
+  ["M7", 236.980, 226.080],
   ["M7", 242.380, 6.080],
   ["M7", 242.380, 26.080],
   ["M7", 242.380, 46.080],
@@ -539,6 +583,7 @@ sources.VDD = [
   ["M7", 242.380, 166.080],
   ["M7", 242.380, 186.080],
   ["M7", 242.380, 206.080],
+  ["M7", 242.380, 226.080],
   ["M7", 247.780, 6.080],
   ["M7", 247.780, 26.080],
   ["M7", 247.780, 46.080],
@@ -550,6 +595,7 @@ sources.VDD = [
   ["M7", 247.780, 166.080],
   ["M7", 247.780, 186.080],
   ["M7", 247.780, 206.080],
+  ["M7", 247.780, 226.080],
   ["M7", 253.180, 6.080],
   ["M7", 253.180, 26.080],
   ["M7", 253.180, 46.080],
@@ -561,6 +607,7 @@ sources.VDD = [
   ["M7", 253.180, 166.080],
   ["M7", 253.180, 186.080],
   ["M7", 253.180, 206.080],
+  ["M7", 253.180, 226.080],
   ["M7", 258.580, 6.080],
   ["M7", 258.580, 26.080],
   ["M7", 258.580, 46.080],
@@ -572,6 +619,7 @@ sources.VDD = [
   ["M7", 258.580, 166.080],
   ["M7", 258.580, 186.080],
   ["M7", 258.580, 206.080],
+  ["M7", 258.580, 226.080],
   ["M7", 263.980, 6.080],
   ["M7", 263.980, 26.080],
   ["M7", 263.980, 46.080],
@@ -583,6 +631,7 @@ sources.VDD = [
   ["M7", 263.980, 166.080],
   ["M7", 263.980, 186.080],
   ["M7", 263.980, 206.080],
+  ["M7", 263.980, 226.080],
   ["M7", 269.380, 6.080],
   ["M7", 269.380, 26.080],
   ["M7", 269.380, 46.080],
@@ -594,6 +643,7 @@ sources.VDD = [
   ["M7", 269.380, 166.080],
   ["M7", 269.380, 186.080],
   ["M7", 269.380, 206.080],
+  ["M7", 269.380, 226.080],
   ["M7", 274.780, 6.080],
   ["M7", 274.780, 26.080],
   ["M7", 274.780, 46.080],
@@ -605,6 +655,7 @@ sources.VDD = [
   ["M7", 274.780, 166.080],
   ["M7", 274.780, 186.080],
   ["M7", 274.780, 206.080],
+  ["M7", 274.780, 226.080],
   ["M7", 280.180, 6.080],
   ["M7", 280.180, 26.080],
   ["M7", 280.180, 46.080],
@@ -616,6 +667,7 @@ sources.VDD = [
   ["M7", 280.180, 166.080],
   ["M7", 280.180, 186.080],
   ["M7", 280.180, 206.080],
+  ["M7", 280.180, 226.080],
 ]
 sources.VSS = [
   ["M7", 2.080, 16.080],
@@ -1190,5 +1242,16 @@ sources.VSS = [
   ["M7", 277.480, 176.080],
   ["M7", 277.480, 196.080],
   ["M7", 277.480, 216.080],
+  ["M7", 282.880, 16.080],
+  ["M7", 282.880, 36.080],
+  ["M7", 282.880, 56.080],
+  ["M7", 282.880, 76.080],
+  ["M7", 282.880, 96.080],
+  ["M7", 282.880, 116.080],
+  ["M7", 282.880, 136.080],
+  ["M7", 282.880, 156.080],
+  ["M7", 282.880, 176.080],
+  ["M7", 282.880, 196.080],
+  ["M7", 282.880, 216.080],
 ]
 # end power sources

@@ -205,6 +205,8 @@ module quoll_svd_tb;
   // The synchronizer asserts the domain's reset two edges after rst_n falls
   // and releases it four edges after rst_n rises, so the ports are checked
   // closed from the fourth edge of the reset to the fourth edge after it.
+  // test_mode bypasses the synchronizer, and the ports are then checked
+  // closed on every edge while rst_n is low.
   logic            clk_level = 1'b1;
   longint unsigned clk_edges = 0;
   bit              clk_judging = 1'b0;
@@ -221,7 +223,11 @@ module quoll_svd_tb;
     end else begin
       clk_edges = clk_edges + 1;
     end
-    closed = (!rst_n && clk_edges >= 4) || (rst_n && clk_edges <= 4);
+    if (test_mode) begin
+      closed = !rst_n;
+    end else begin
+      closed = (!rst_n && clk_edges >= 4) || (rst_n && clk_edges <= 4);
+    end
     if (rst_n && clk_edges == 1) begin
       clk_judging = 1'b1;
     end
@@ -316,7 +322,11 @@ module quoll_svd_tb;
     end else begin
       cfg_edges = cfg_edges + 1;
     end
-    closed = (!cfg_rst_n && cfg_edges >= 4) || (cfg_rst_n && cfg_edges <= 4);
+    if (test_mode) begin
+      closed = !cfg_rst_n;
+    end else begin
+      closed = (!cfg_rst_n && cfg_edges >= 4) || (cfg_rst_n && cfg_edges <= 4);
+    end
     exempt = !cfg_rst_n || cfg_edges <= 5;
     if (cfg_rst_n && cfg_edges == 1) begin
       cfg_judging = 1'b1;
@@ -1040,6 +1050,84 @@ module quoll_svd_tb;
     wait_reports();
   endtask
 
+  // ports closed on one edge of clk and of cfg_clk
+  task automatic expect_closed(input string when);
+    if (ce_tready || rpt_tvalid) begin
+      fail($sformatf("ce_tready %b, rpt_tvalid %b %s", ce_tready, rpt_tvalid, when));
+    end
+    if (axil_awready || axil_wready || axil_arready) begin
+      fail($sformatf("AXI4-Lite ready high %s (aw %b, w %b, ar %b)", when, axil_awready,
+                     axil_wready, axil_arready));
+    end
+  endtask
+
+  // both resets with the synchronizers bypassed
+  // Without the bypass the domains enter reset two edges after the reset
+  // pins fall and leave it four edges after they rise, so each check below
+  // falls inside that delay.
+  task automatic run_test_mode_reset();
+    int          request_start;
+    logic [31:0] data;
+
+    axil_write(REG_THRESHOLD, 32'h0000_5A5A, 4'hF);
+    expect_register(REG_THRESHOLD, 32'h0000_5A5A, 32'hFFFF, "THRESHOLD before the test-mode reset");
+    test_mode = 1'b1;
+    cfg_align();
+    if (!ce_tready) begin
+      fail("ce_tready is low on an idle, enabled partition before the test-mode reset");
+    end
+
+    // assert both resets with a read offered
+    request_start = read_request_count;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    axil_araddr = REG_ID;
+    axil_arvalid = 1'b1;
+    axil_rready = 1'b1;
+    $display("test_mode: both resets asserted at cycle %0d with test_mode 1", cycle);
+    for (int i = 1; i <= 8; i++) begin
+      clk_step();
+      expect_closed($sformatf("%0d clk edges into a reset with test_mode 1", i));
+    end
+
+    // release, and ingest must be ready one edge later
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    $display("test_mode: both resets released at cycle %0d", cycle);
+    repeat (2) clk_step();
+    if (!ce_tready) begin
+      fail("ce_tready is still low two clk edges after a reset with test_mode 1");
+    end
+
+    // the offered read completes after the release
+    while (read_request_count == request_start) begin
+      cfg_step();
+    end
+    axil_arvalid = 1'b0;
+    wait_read_data(data);
+    if (data != PARTITION_ID) begin
+      fail($sformatf("ID read across the test-mode reset returned 0x%08h", data));
+    end
+
+    // Return to functional mode once both synchronizers have released,
+    // four edges of each clock after the pins rose. The domains must then
+    // stay out of reset.
+    while (clk_edges < 4 || cfg_edges < 4) begin
+      clk_step();
+    end
+    test_mode = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      clk_step();
+      if (!ce_tready) begin
+        fail("ce_tready fell when test_mode returned to 0 after the reset");
+      end
+    end
+    expect_register(REG_THRESHOLD, 32'h0, 32'hFFFF, "THRESHOLD after the test-mode reset");
+    expect_register(REG_CTRL, 32'h1, 32'h1, "CTRL after the test-mode reset");
+    expect_register(REG_SWEEP_CAP, 32'h6, 32'h7, "SWEEP_CAP after the test-mode reset");
+    $display("test_mode: ports closed from the first edge, open one edge after release, defaults read back");
+  endtask
+
   // reports held for the first cycles of traffic
   task automatic run_backpressure();
     report_ready = 1'b0;
@@ -1106,6 +1194,9 @@ module quoll_svd_tb;
     endcase
 
     check_counters();
+    if (test_name == "reset_clk") begin
+      run_test_mode_reset();
+    end
     if (beats_sent != beats_total) begin
       fail($sformatf("%0d of %0d beats were sent", beats_sent, beats_total));
     end

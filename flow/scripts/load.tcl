@@ -41,8 +41,19 @@ proc load_stage {previous} {
   } else {
     read_db $flow_dir/$previous.odb
   }
-  read_sdc $::env(FLOW_SDC)
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+  # Once the tree is built, the port budgets count from the registers'
+  # mean clock arrival, which the SDC measures on placement parasitics.
+  if {$previous in {cts grt route final}} {
+    set ::clock_tree_built 1
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
+  read_sdc $::env(FLOW_SDC)
+  if {$previous in {cts grt route final}} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # Find macros by master, in name order.
