@@ -3,6 +3,9 @@
 include = "signoff/quoll_svd.limits.toml"
 design = "design.json"
 
+# About 200,000 placed cells: each tool gets three times its usual time.
+patience = 3
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"

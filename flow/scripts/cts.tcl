@@ -83,11 +83,12 @@ foreach inst [$block getInsts] {
 puts "[llength $leaves] leaf nets on the register trees"
 
 # SRAMs onto the register tree
-# Each SRAM clock pin gets a buffer of its own, a twin of the nearest leaf
-# buffer under the net that the pin was taken from, placed beside that
-# leaf buffer, so that the SRAM is clocked with the leaf's registers.
-# Hanging the pin on the leaf net itself would load a small leaf buffer
-# with 25 fF, and a twin at the SRAM would stretch the branch net above.
+# Each SRAM clock pin gets a buffer of its own beside the nearest leaf
+# buffer under the net that the pin was taken from, driven by that leaf
+# buffer's input, so that the SRAM is clocked with the leaf's registers.
+# The SRAMs lie up to 75 um from the nearest ungated leaf, so the twin is
+# a strong buffer that drives the long wire with a sharp edge. Hanging the
+# pin on the leaf net itself would load a small leaf buffer with 25 fF.
 set twin_index 0
 foreach item $macro_clock_pins {
   lassign $item iterm root
@@ -114,7 +115,7 @@ foreach item $macro_clock_pins {
       set leaf_buffer [$term getInst]
     }
   }
-  set twin [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$twin_index]
+  set twin [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] clkbuf_sram_$twin_index]
   set twin_net [odb::dbNet_create $block clknet_sram_$twin_index]
   $twin_net setSigType CLOCK
   [$twin findITerm A] connect [[$leaf_buffer findITerm A] getNet]
@@ -155,6 +156,101 @@ proc tree_latency {clock_name scene} {
     }
   }
   error "no latency line for $clock_name at $scene:\n$text"
+}
+
+# gated branches
+# The tree builder balances the branches behind clock gates only coarsely:
+# the registers behind one gate arrive within a few ps of each other, but
+# the gates' groups spread over about 70 ps. Each group that arrives early
+# gets delay buffers in front of its gate, in two rounds, until its mean
+# arrival meets the latest group's.
+
+# Give the mean slow-corner arrival (ps) of the registers behind each head
+# net of a clock, as a dict of head net to {mean count}. The SDC's own
+# clock-arrival library gives each register's arrival.
+proc group_arrivals {clock_name} {
+  set block [ord::get_db_block]
+  set sums {}
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  dict for {pin corners} [dict get $latencies $clock_name] {
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL"} {
+      error "no database net for [get_full_name $pin]"
+    }
+    set head [$block findNet [clock_head $net]]
+    set arrival [expr {[dict get $corners slow] * 1e12}]
+    if {[dict exists $sums $head]} {
+      set arrival [expr {$arrival + [dict get $sums $head]}]
+    }
+    dict set sums $head $arrival
+    dict incr counts $head
+  }
+  set result {}
+  dict for {head sum} $sums {
+    dict set result $head [list [expr {$sum / [dict get $counts $head]}] [dict get $counts $head]]
+  }
+  return $result
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set balance_index 0
+set buffer_delay 22.0
+set groups [group_arrivals clk]
+for {set round 0} {$round < 2} {incr round} {
+  set target 0.0
+  set low 1e9
+  dict for {head item} $groups {
+    set target [expr {max($target, [lindex $item 0])}]
+    set low [expr {min($low, [lindex $item 0])}]
+  }
+  puts [format "round %d: %d groups from %.1f to %.1f ps" $round [dict size $groups] $low $target]
+  set added 0
+  set changed {}
+  dict for {head item} $groups {
+    lassign $item mean count
+    set count_needed [expr {int(round(($target - $mean) / $buffer_delay))}]
+    if {$count_needed < 1} continue
+    set gate NULL
+    foreach iterm [$head getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} continue
+    set clock_pin [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    for {set index 0} {$index < $count_needed} {incr index} {
+      set upstream [$clock_pin getNet]
+      set buffer [odb::dbInst_create $block $buffer_master clkbuf_balance_$balance_index]
+      set net [odb::dbNet_create $block clknet_balance_$balance_index]
+      $net setSigType CLOCK
+      $clock_pin disconnect
+      [$buffer findITerm A] connect $upstream
+      [$buffer findITerm Y] connect $net
+      $clock_pin connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr balance_index
+      incr added
+    }
+    dict set changed $head [list $mean $count_needed]
+  }
+  puts "round $round: $added delay buffers in front of [dict size $changed] clock gates"
+  if {$added == 0} break
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  set new_groups [group_arrivals clk]
+  set moved 0.0
+  set buffers 0
+  dict for {head item} $changed {
+    lassign $item mean count_needed
+    set moved [expr {$moved + [lindex [dict get $new_groups $head] 0] - $mean}]
+    incr buffers $count_needed
+  }
+  set buffer_delay [expr {max(8.0, $moved / $buffers)}]
+  puts [format "round %d: %.1f ps a delay buffer" $round $buffer_delay]
+  set groups $new_groups
 }
 
 # insertion delay of cfg_clk
@@ -203,6 +299,9 @@ foreach scene {slow fast} {
   report_clock_skew -setup -scenes $scene -digits 1 >> $report_dir/cts_trees.rpt
 }
 
+# checkpoint of the tree before the repairs
+save_stage cts_tree
+
 # timing repair with the tree
 # Hold is repaired at the fast corner with a margin for the SRAM inputs,
 # whose typical-only views carry the larger derate.
@@ -211,6 +310,7 @@ repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+save_stage cts
 
 # reports
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} \
@@ -222,5 +322,3 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_design_area
-
-save_stage cts

@@ -1,0 +1,69 @@
+Clock trees
+===========
+
+The first clock-tree runs took the placed database of ``flow-6``, with the
+scan chains stitched, through ``cts.tcl``. They decided how the branches
+behind the clock gates are balanced and how the SRAMs are clocked.
+
+First tree
+----------
+
+The tree builder gives each of the 172 clock gates of ``clk`` a tree of
+its own and puts the gates on a separate tree from the 1,929 ungated
+registers. It balances the gated trees against each other only by
+inserting delay buffers high in the tree (``CTS-0036 inserted 67 delay
+buffers``). Timed without clock-wire parasitics, the registers behind one
+gate arrived within 5 ps of each other, but the means of the gates' groups
+spread from 217 ps (the large groups of 350 to 380 registers) to 330 ps.
+With the parasitics of M5 clock wires the first tree read, at the slow
+corner::
+
+   clock    corner  early_ps   mean_ps   late_ps   skew_ps
+   clk      slow      341.1     404.8     569.3     228.2
+   cfg_clk  slow      362.2     398.7     438.1      75.9
+
+The late end was an SRAM clock pin. The SRAM pins had been hung on the
+nearest leaf net of the register tree, and a 25 fF pin on a small leaf
+buffer 70 um away arrived 150 ps after the registers. Setup repair after
+this tree ended at -47 ps, but hold repair found 11,838 failing endpoints
+at the fast corner, inserted 8,457 buffers and still stopped at -156 ps on
+the write data of a port buffer (``RSZ-0064 Unable to repair all hold
+checks within margin``). That run was stopped before routing. A failure in
+its report step also lost the database, so ``cts.tcl`` now saves a
+checkpoint of the tree and writes its database before the reports.
+
+Balanced gated branches
+-----------------------
+
+``cts.tcl`` now measures the mean arrival of the registers behind each
+clock gate at the slow corner and puts delay buffers (``BUFx2``) in front
+of each gate whose group is early, in two rounds, aiming at the latest
+group. Each SRAM clock pin gets a ``BUFx16f`` of its own, placed beside the
+nearest ungated leaf buffer and driven by that buffer's input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner)
+     - first tree
+     - balanced
+   * - spread of the gated groups' means (ps)
+     - 67 (362.5 to 429.3)
+     - 27 (421.8 to 448.9)
+   * - delay buffers in front of clock gates
+     - none
+     - 323 (195, then 128)
+   * - ``clk`` mean arrival (ps)
+     - 404.8
+     - 438.7
+   * - ``clk`` earliest to latest (ps)
+     - 341.1 to 569.3
+     - 381.6 to 560.6
+   * - ``cfg_clk`` delay buffers, mean arrival
+     - 8, 398.7
+     - 10, 446.6
+
+The balance costs 34 ps of insertion delay, which the plan limits to
+320 ps, and the SRAM clock pins are still the late end: the column stores
+lie up to 73 um from the nearest ungated leaf buffer. Neither the plan's
+insertion delay nor its 30 ps of skew is met yet.
