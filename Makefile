@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/quoll_svd.toml
 
-.PHONY: all cases check-model bench mutants coverage fourstate fourstate-bad step-loop ci signoff clean
+.PHONY: all cases check-model bench mutants coverage fourstate fourstate-bad step-loop ci signoff signoff-own clean
 
 all: bench
 
@@ -59,9 +59,16 @@ ci:
 	$(SIGNOFF) run $(CONFIG) --early build/flow/place.odb --out build/ci_signoff_early
 	@echo "ci: PASS"
 
-# Full sign-off from a clean checkout
-signoff:
-	$(SIGNOFF) run $(CONFIG) --out build/signoff
+# Build the partition to GDS and its hand-off views, run the project's own
+# checks and then the whole sign-off. Every part runs even when one fails.
+signoff: flow-gds flow-views
+	status=0; \
+	$(MAKE) -k signoff-own || status=1; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff || status=1; \
+	exit $$status
+
+# the project's own checks of the routed partition
+signoff-own: flow-check-final flow-check-overflow flow-check-clocks step-loop scan-sim-final fourstate
 
 clean:
 	rm -rf build/*

@@ -41,7 +41,7 @@ FLOW_OPENROAD = FLOW_DIR=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) \
 FLOW_COMMON := flow/scripts/load.tcl $(FLOW_SDC)
 
 .PHONY: flow flow-synth flow-synth-hier flow-floorplan flow-pdn flow-scan \
-  flow-sources flow-place flow-cts flow-grt flow-route flow-final flow-gds flow-views flow-check-overflow flow-regions flow-check flow-check-bad-pin flow-early flow-clean \
+  flow-sources flow-place flow-cts flow-grt flow-route flow-final flow-gds flow-views flow-check-overflow flow-check-overflow-bad flow-check-final flow-check-clocks flow-regions flow-check flow-check-bad-pin flow-early flow-clean \
   check-floorplan early FORCE
 
 flow: flow-check flow-regions flow-early
@@ -128,6 +128,41 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.key $(FLOW_DIR)/scan.odb
 
 flow-place: $(FLOW_DIR)/place.odb
 
+# scan chains
+.PHONY: flow-stitch scan-sim scan-sim-final scan-sim-bad
+
+$(FLOW_DIR)/stitch.key: $(FLOW_DIR)/place.key FORCE
+	@$(FLOW_STAMP) $@ $< flow/scripts/scan_chains.tcl
+
+$(FLOW_DIR)/stitch.odb: $(FLOW_DIR)/stitch.key $(FLOW_DIR)/place.odb
+	$(call FLOW_OPENROAD,scan_chains)
+
+flow-stitch: $(FLOW_DIR)/stitch.odb
+
+# scan shift simulation of the stitched netlist
+scan-sim: $(FLOW_DIR)/stitch.odb
+	tests/scan/run.sh $(FLOW_DIR)/stitch.v $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/scan_sim
+
+# scan shift simulation of the routed netlist
+scan-sim-final: $(FLOW_DIR)/final.odb
+	tests/scan/run.sh $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/scan_sim_final
+
+# The simulation must reject a chain 3 that skips a flop, through the
+# unknown value that arrives early, and a chain 3 that carries chain 4's
+# pattern, through the compared bits.
+scan-sim-bad: $(FLOW_DIR)/stitch.odb
+	FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit \
+	  tests/cases/scan_broken_chain/make_broken.tcl
+	@for check in "skipped_flop|before the first bit can arrive" "crossed_chains|, expected [01]$$"; do \
+	  netlist=$${check%%|*}; message=$${check#*|}; \
+	  tests/scan/run.sh $(FLOW_DIR)/bad/$$netlist.v $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/scan_sim_$$netlist; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] || ! grep -q "^SCAN FAIL chain 3 bit .*$$message" $(FLOW_DIR)/scan_sim_$$netlist/shift.log; then \
+	    echo "error: the shift simulation did not reject $$netlist.v"; exit 1; \
+	  fi; \
+	  echo "the shift simulation rejected $$netlist.v"; \
+	done
+
 # region density at the start and after placement
 $(FLOW_DIR)/regions.key: $(FLOW_DIR)/place.key $(FLOW_DIR)/unit_areas.key FORCE
 	@$(FLOW_STAMP) $@ $(FLOW_DIR)/place.key $(FLOW_DIR)/unit_areas.key flow/scripts/regions.tcl
@@ -163,6 +198,32 @@ flow-check-bad-pin: $(FLOW_DIR)/place.odb
 	  if [ $$status -eq 0 ] || ! grep -q "^FAIL pin_sides" $(FLOW_DIR)/logs/check_floorplan_bad_pin.log; then \
 	    echo "error: check_floorplan did not reject the moved pin"; exit 1; \
 	  fi; echo "check_floorplan rejected the moved pin"
+
+# The check must fail on a route with 90% of the tracks taken away.
+flow-check-overflow-bad: $(FLOW_DIR)/grt.odb
+	mkdir -p $(FLOW_DIR)/bad
+	FLOW_DIR=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) openroad -threads $(FLOW_ROUTE_THREADS) -no_init -no_splash -exit \
+	  -log $(FLOW_DIR)/logs/overflow_bad.log tests/cases/overflow_central/make_bad.tcl
+	CHECK_DB=$(FLOW_DIR)/bad/congested.odb CHECK_LOG=$(FLOW_DIR)/logs/overflow_bad.log \
+	  CHECK_CONGESTION=$(FLOW_DIR)/bad/congested.rpt \
+	  openroad -no_init -no_splash -exit scripts/check_overflow.tcl \
+	  > $(FLOW_DIR)/logs/check_overflow_bad.log 2>&1; \
+	  status=$$?; cat $(FLOW_DIR)/logs/check_overflow_bad.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^FAIL central_overflow" $(FLOW_DIR)/logs/check_overflow_bad.log; then \
+	    echo "error: the overflow check passed a congested route"; exit 1; \
+	  fi; echo "the overflow check rejected the congested route"
+
+# floorplan, scan and Vt targets on the final database
+flow-check-final: $(FLOW_DIR)/final.odb
+	CHECK_START=$(FLOW_DIR)/scan.odb CHECK_PLACED=$(FLOW_DIR)/final.odb \
+	  openroad -no_init -no_splash -exit \
+	  -log $(FLOW_DIR)/logs/check_final.log scripts/check_floorplan.tcl
+
+# clock trees against the plan, on the routed parasitics
+flow-check-clocks: $(FLOW_DIR)/final.odb
+	FLOW_DIR=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) FLOW_SDC=$(FLOW_SDC) \
+	  openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit \
+	  -log $(FLOW_DIR)/logs/check_clock_trees.log scripts/check_clock_trees.tcl
 
 # early sign-off on the placed database
 flow-early: $(FLOW_DIR)/place.odb
@@ -231,7 +292,7 @@ flow-views: $(FLOW_DIR)/views/quoll_svd_slow.lib $(FLOW_DIR)/views/quoll_svd_fas
 # central-network overflow at global routing
 flow-check-overflow: $(FLOW_DIR)/grt.odb
 	CHECK_DB=$(FLOW_DIR)/grt.odb CHECK_LOG=$(FLOW_DIR)/logs/grt.log \
-	  CHECK_CONGESTION=$(FLOW_DIR)/reports/grt_congestion_final.rpt \
+	  CHECK_CONGESTION=$(FLOW_DIR)/reports/grt_congestion_design.rpt \
 	  openroad -no_init -no_splash -exit -log $(FLOW_DIR)/logs/check_overflow.log scripts/check_overflow.tcl
 
 flow-clean:

@@ -5,9 +5,9 @@ Each row is one run of the flow in ``flow/flow.mk`` (see ``flow/README.rst``)
 on the RTL as it stood. The RTL column gives the first twelve hex digits of
 the SHA-256 of ``rtl/*.v`` joined in name order, where the run kept a copy.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with the functional SDC,
-its uncertainty and derates, and ideal clocks, since no clock tree is built
-yet. Hold is at the fast corner with
-ideal clocks and is only indicative. Every figure that passes through an
+its uncertainty and derates. Up to ``flow-6`` the clocks are ideal and hold
+at the fast corner is only indicative; from ``flow-7`` on the clocks are
+propagated through the built trees. Every figure that passes through an
 SRAM rests on the kit's typical-only SRAM views and is an estimate.
 
 .. list-table::
@@ -100,7 +100,7 @@ SRAM rests on the kit's typical-only SRAM views and is an estimate.
      - ``place_untimed.rst``
 
    * - ``flow-6``
-     - ``LANES = 1``, ABC area script
+     - ``b990ab28fefc``, ABC area script
      - placement, four threads
      - 193,218 synthesized, 194,593 placed
      - 30,049
@@ -112,5 +112,32 @@ SRAM rests on the kit's typical-only SRAM views and is an estimate.
      - not run
      - ``synthesis_area_script.rst``
 
-No run has reached detailed routing, so there is no DRC count. The grid's
+   * - ``flow-7``
+     - ``b990ab28fefc``, as ``flow-6``
+     - scan chains and clock trees with the gated branches as built, stopped
+       in hold repair
+     - not recorded
+     - not recorded
+     - not recorded
+     - -39 after repair
+     - -0.75
+     - -168 before repair (12,607 endpoints)
+     - not reached
+     - not run
+     - ``clock_tree.rst``
+   * - ``flow-8``
+     - ``b990ab28fefc``, as ``flow-6``
+     - balanced clock trees, global routing; detailed routing stopped out of
+       memory
+     - 214,883 placed
+     - 32,209
+     - 50%
+     - -64 after the tree, -112 at global routing
+     - -8.1, -51.1
+     - -128, -133
+     - 0
+     - not reached
+     - ``clock_tree.rst``, ``route_first.rst``
+
+No run has finished detailed routing, so there is no DRC count. The grid's
 sizes are derived in ``power_grid.rst``.

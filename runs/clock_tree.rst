@@ -67,3 +67,32 @@ The balance costs 34 ps of insertion delay, which the plan limits to
 320 ps, and the SRAM clock pins are still the late end: the column stores
 lie up to 73 um from the nearest ungated leaf buffer. Neither the plan's
 insertion delay nor its 30 ps of skew is met yet.
+
+The balance did not pay off in the repairs that follow the tree. The delay
+buffers lengthen the part of each clock path that two registers do not
+share, which the 5% derate then widens, and setup repair ended worse than
+on the tree as built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after the tree's repairs
+     - as built (``flow-7``)
+     - balanced (``flow-8``)
+   * - setup WNS, slow corner (ps)
+     - -39.4
+     - -64.2
+   * - setup TNS (ns)
+     - -0.75
+     - -8.13
+   * - hold endpoints failing before hold repair
+     - 12,607
+     - 14,019
+   * - hold WNS before repair, fast corner (ps)
+     - -167.9
+     - -142.2
+
+The worst hold misses in both runs are on the SRAMs' inputs, which the
+late SRAM clocks cause (``route_first.rst``). The next tree should clock
+the SRAMs from higher in the register tree and balance the gated groups
+with less added delay, or not at all.

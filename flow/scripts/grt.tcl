@@ -1,0 +1,51 @@
+# Quoll-SVD global routing
+
+source flow/scripts/load.tcl
+load_stage cts
+
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
+
+# layers
+# Signals stay on M2 to M7, because M8 and M9 carry the SoC's power. The
+# platform's own reduction of 25% on every layer leaves room for the
+# power grid's vias and for detailed routing.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# route
+# Congestion is allowed here so that the database and the overflow report
+# are written. The overflow check that follows fails the stage on any
+# overflow in the central network.
+pin_access
+global_route -congestion_iterations 100 -allow_congestion -verbose \
+  -congestion_report_file $report_dir/grt_congestion.rpt
+
+# electrical repair with routed parasitics
+# Setup and hold are repaired after the tree. A setup repair here, on the
+# router's parasitics, ran for over 40 minutes on this netlist without
+# reaching its first progress row, so the last timing violations are left
+# to a scripted repair on the routed database.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/grt_congestion_design.rpt
+
+check_placement -verbose
+write_guides $flow_dir/route.guide
+save_stage grt
+
+# reports
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} \
+  > $report_dir/grt_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 > $report_dir/grt_hold.rpt
+report_checks -path_delay min -scenes slow -group_path_count 5 > $report_dir/grt_hold_slow.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/grt_electrical.rpt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_design_area

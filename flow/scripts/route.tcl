@@ -1,0 +1,32 @@
+# Quoll-SVD detailed routing
+
+source flow/scripts/load.tcl
+load_stage grt
+
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+
+if {![grt::have_routes]} {
+  error "the global-route database holds no routes"
+}
+
+# route
+# ASAP7's technology LEF has no antenna rules, so no diodes are inserted.
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route \
+  -output_drc $report_dir/route_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose 1
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+
+# filler
+# Decap cells go in first, then fillers close every gap in the rows.
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+report_design_area
+
+save_stage route

@@ -1,0 +1,104 @@
+First routing
+=============
+
+Run ``flow-8`` took the placement of ``flow-6`` through the scan chains,
+the balanced clock trees (``clock_tree.rst``) and global routing, and then
+started detailed routing. Global routing met the requirement of zero
+overflow with room to spare. Detailed routing did not finish: the router
+ran out of the machine's 47 GB of memory in its first pass.
+
+Scan chains
+-----------
+
+``scan_chains.tcl`` stitched 20,489 scan flops into 15 ``clk`` chains of
+1,362 or 1,363 flops and one ``cfg_clk`` chain of 57, and left the eight
+synchronizer flops out. The chain wiring cost setup slack before the tree:
+``worst slack max -93.81`` after stitching against -32 ps at placement.
+The stage ran with a copy of the script that stopped on a typing error in
+its closing timing report, after it had saved the database; the committed
+script differs from it only there and in one comment.
+
+Clock trees and repair
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - after the tree (``cts.tcl``)
+     - after global routing (``grt.tcl``)
+   * - setup WNS, slow corner (ps)
+     - -64.2
+     - -112.3 (router's parasitics)
+   * - setup TNS (ns)
+     - -8.13
+     - -51.1
+   * - hold WNS, fast corner (ps)
+     - -128.2
+     - -132.9
+   * - hold buffers
+     - 4,640 (``RSZ-0064``: not all repaired)
+     -
+   * - placed cells, utilization
+     - 214,883 (with fillers' rows empty), 50%
+     - 214,883, 50%
+
+The hold misses that remain are on the SRAMs' inputs. The SRAM clock pins
+arrive about 110 ps after the registers that drive them, since the nearest
+ungated leaf buffer is up to 73 um away and the twin buffer that drives
+each pin sees a slow edge on a loaded branch net::
+
+   13   57.1   81.4   37.0  403.3 ^ clkbuf_4_8_0_clk_regs/Y (BUFx8_ASAP7_75t_SL)
+    1   35.1   28.1   99.9  503.2 ^ clkbuf_sram_3/Y (BUFx16f_ASAP7_75t_SL)
+             107.3   45.7  548.9 ^ u_port_buffer.u_bank3.u_macro/clk (fakeram_256x64)
+   ...
+                            -88.0   slack (VIOLATED)
+
+(slow corner; -128 ps at the fast corner). A setup repair in ``grt.tcl`` on
+the router's parasitics ran for over 40 minutes without printing its first
+progress row and was stopped, so the global-route stage now repairs only
+slew and capacitance.
+
+Global routing
+--------------
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1529192        613007           40.09%             0 /  0 /  0
+   M3             2072154        674937           32.57%             0 /  0 /  0
+   M4             1591835        237971           14.95%             0 /  0 /  0
+   M5             1582473         85490            5.40%             0 /  0 /  0
+   M6             1053890         46316            4.39%             0 /  0 /  0
+   M7              934618           425            0.05%             0 /  0 /  0
+   Total          8764162       1658146           18.92%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1263158 um
+
+``make flow-check-overflow`` passed (``PASS central_overflow: no overflow
+in the central network (total overflow 0)``). On a copy routed with 90% of
+every layer's tracks taken away it failed as it must: ``FAIL
+central_overflow: 14093 congested tiles in the central network (total
+overflow 769047)``.
+
+Detailed routing
+----------------
+
+Pin access took 9 minutes on eight threads. The first pass then grew from
+8 GB to 38 GB in its first 20%, and the kernel stopped the router at
+45 GB::
+
+   Completing 10% with 0 violations.
+   elapsed time = 00:01:55, memory = 20751.12 (MB).
+   Completing 20% with 0 violations.
+   elapsed time = 00:04:50, memory = 37876.65 (MB).
+   Out of memory: Killed process 23641 (openroad.bin) total-vm:45836352kB, anon-rss:44995576kB
+
+That run kept the router's guide updates (``-save_guide_updates``), which
+``route.tcl`` no longer asks for. Whether the memory follows that option,
+the thread count or the size of the design was not settled in this run.
+
+Not run
+-------
+
+Detailed routing to the end, fill, extraction, GDS, the hand-off views and
+the sign-off of the routed design.

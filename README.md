@@ -9,75 +9,94 @@ the most capacity on a 64-bit AXI4-Stream. It is configured over AXI4-Lite.
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the integration notes are in `doc/integration.rst`.
 
-![Placement of run flow-4: SRAMs grey, sensor keep-out red, registers coloured by unit](runs/place.png)
+![Layout of run flow-8 after global routing: SRAMs grey, sensor keep-out red, registers coloured by unit](runs/place.png)
 
-Placement of run `flow-4` (`flow/scripts/picture.py`): the port buffers and
-the column store on the west side, the user store on the east edge, the
-sensor keep-out in red, and registers coloured by unit (ingest orange,
-engine 0 blue, engine 1 pink, angle unit vermilion, scheduler green,
-selection purple). Unnamed logic is light grey.
+Layout of run `flow-8` after global routing (`flow/scripts/picture.py`):
+the port buffers and the column store on the west side, the user store on
+the east edge, the sensor keep-out in red, and registers coloured by unit
+(ingest orange, engine 0 blue, engine 1 pink, angle unit vermilion,
+scheduler green, selection purple). Logic that flat synthesis leaves
+unnamed is light grey.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/README.rst` and from the
-testbench, on commit `9c54916` of the RTL and flow. Timing is at the slow
-corner with OCV and uncertainty, before the clock tree, and every path
-through an SRAM rests on the kit's typical-only SRAM views, so those figures
-are estimates.
+Figures come from the runs named in `runs/README.rst`, all on RTL
+`b990ab28fefc` (SHA-256 of `rtl/*.v`), and from the testbench. Timing is at
+the slow corner with OCV and uncertainty. Every path through an SRAM rests
+on the kit's typical-only SRAM views, so those figures are estimates. No
+run has finished detailed routing, so nothing below is signed off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `clk` period, placed setup WNS | 889 ps, WNS -44 ps or better at placement | WNS -193 ps, TNS -310 ns | run `flow-4` |
-| cycles per matrix, sustained | 130 (locked, stated for two lanes) | 230 at `LANES = 1`; 120 at `LANES = 2` | bench run `workload` |
+| placed setup WNS | -44 ps or better (5% of 889 ps) | -32 ps, TNS -0.13 ns | run `flow-6`, ideal clocks |
+| setup after the clock tree | 0 ps | WNS -64 ps, TNS -8.1 ns (-112 ps at global routing) | run `flow-8` |
+| hold, fast corner | 0 ps | -128 ps on SRAM inputs after 4,640 hold buffers | run `flow-8` |
+| clock insertion, skew (slow) | 320 ps, 30 ps | 439 ps mean, 179 ps earliest to latest | run `flow-8`, `reports/cts_trees.rpt` |
+| `cfg_clk` to `clk` mean arrival | within 30 ps | +8 ps (10 delay buffers) | run `flow-8` |
+| global-route overflow, central network | 0 | 0 (0 in the whole core) | `make flow-check-overflow`, run `flow-8` |
+| cycles per matrix, sustained | 130 (locked, stated for two lanes) | 230 at `LANES = 1` | bench run `workload` |
 | matrices per 0.5 ms slot | 281 cycles per matrix | 230 | bench run `workload` |
-| step loop | 66 cycles | 55 (51 at `LANES = 2`) | `scripts/step_loop.sh` |
-| synthesized cells | 150,000 (1.5 x the planned ceiling) | 180,250 | run `flow-4` |
-| starting utilization, aspect | 46%, width 1.25 x height | 46.1%, 282.9 x 226.3 um | run `flow-4` floorplan |
-| SLVT share | 35% of cells | 10.5% at synthesis | run `flow-4` |
+| step loop | 66 cycles | 55 | `scripts/step_loop.sh` |
+| synthesized cells | 150,000 (1.5 x the planned ceiling) | 186,630 (buffers and ties aside) | `signoff --only size`, run `flow-6` |
+| starting utilization, aspect | 46%, width 1.25 x height | 46.1%, 284.9 x 227.9 um | run `flow-6`, `make check-floorplan` |
+| SLVT share | 35% of cells | 9.0% placed | run `flow-6`, `make check-floorplan` |
+| scan | 16 chains | 15 of 1,362 or 1,363 on `clk`, 1 of 57 on `cfg_clk`; shift simulation passes | run `flow-8`, `make scan-sim` |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `make ci` |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | `make coverage` |
 | testbench | 12 runs, BENCH PASS | 12 of 12 pass | `make bench` |
+| four-state reset | no control output unknown | passes | `make fourstate` |
 | static IR drop | 1.0% per rail | not run (hand estimate 0.27%) | `runs/power_grid.rst` |
-| global-route overflow | 0 | not measured | |
-| scan | 16 chains | flops swapped, chains not stitched | |
-| early sign-off (lock, placement taps, sdc, constrained, exceptions) | pass | SIGNOFF PARTIAL, all judged items pass | `make early` on run `flow-4` |
+| DRC, LVS, power | clean | not run: detailed routing ran out of memory | `runs/route_first.rst` |
 | sign-off | SIGNOFF PASS | not run past `--only` and `--early` | |
 
 ## Status
 
-The partition is not signed off. The specification, the bit-exact model
-with its double-precision check, the full RTL at one lane, the testbench,
-the constraints of both modes and the flow through placement are in
-place, and the testbench and mutant checks pass.
+The partition is not signed off and no GDS has been made. The
+specification, the bit-exact model with its double-precision check, the
+full RTL at one lane, the testbench, the constraints of both modes and the
+flow through scan stitching, clock trees and global routing are in place.
+The testbench, coverage, mutant and four-state checks pass.
 
 Open items, each listed in `signoff/pending` where sign-off judges it:
 
-- Placed timing misses by 193 ps. The worst paths are carry chains that
-  the synthesis maps serially (`runs/place_untimed.rst`), so the next step
-  is to keep the prefix adders through mapping and then pipeline what is
-  still long, within the 11 cycles of step-loop margin.
-- The synthesized netlist has 180,250 cells against the bar of 150,000.
+- Detailed routing of about 215,000 cells ran out of the machine's 47 GB
+  in its first pass (`runs/route_first.rst`). Until a run fits, there is
+  no GDS, DRC, LVS, power, IR or routed timing.
+- Setup misses by 64 ps after the clock tree, and hold by 128 ps on the
+  SRAM inputs, whose clock pins arrive about 110 ps after the registers
+  that drive them.
+- The clock trees miss the plan's insertion delay and skew
+  (`runs/clock_tree.rst`).
+- The synthesized netlist has 186,630 cells against the bar of 150,000.
 - The locked 130-cycle goal is the two-lane figure. The first synthesis
   chose one lane by the plan's rule (174,027 cells against 261,630), and
   one lane sustains 230 cycles per matrix, within the 281-cycle slot.
-- The clock tree, routing, scan chains, GDS, power and IR analysis, coverage
-  and the full sign-off run have not been run.
+- RTL freeze is not declared, because `make signoff` has not yet built the
+  partition to GDS.
 
 ## Building
 
-You need the tools of the machine it was built on: Verilator, Yosys with
-`read_slang`, OpenROAD and OpenROAD-flow-scripts with its asap7 platform
-(`FLOW_HOME`, default `/opt/orfs/flow`), Python 3 with NumPy, and the
-`signoff` command, which is the project's sign-off and is required.
+You need the tools of the machine it was built on: Verilator, Icarus
+Verilog, Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts with
+its asap7 platform (`FLOW_HOME`, default `/opt/orfs/flow`), KLayout, Python 3
+with NumPy, and the `signoff` command, which is the project's sign-off and
+is required.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model check, testbench and mutants through `signoff`, step loop, flow through placement, floorplan check, early sign-off |
-| `make bench` | `signoff run signoff/quoll_svd.toml --only lock,design,bench` |
+| `make ci` | the test command: model check, testbench, mutants and coverage through `signoff`, four-state reset, step loop, flow through placement, floorplan check, early sign-off |
+| `make bench`, `make coverage`, `make mutants` | the testbench alone, with coverage, or with mutants, through `signoff` |
 | `make cases` | regenerates `tests/cases` from the model |
 | `make step-loop` | measures the step loop on the RTL |
+| `make fourstate` | the four-state reset simulation in Icarus |
 | `make flow-place` | synthesis, floorplan, power grid, scan flops and placement into `build/flow` |
+| `make flow-stitch`, `make scan-sim` | the scan chains and their shift simulation |
+| `make flow-cts`, `make flow-grt` | clock trees, then global routing |
+| `make flow-check-overflow` | fails on global-route overflow in the central network |
+| `make flow-route`, `make flow-final`, `make flow-gds`, `make flow-views` | detailed routing, final database and parasitics, GDS, hand-off views |
 | `make check-floorplan` | holds the placed design to the floorplan targets |
 | `make early` | `signoff run --early` on the placed database |
+| `make signoff` | builds to GDS and the views, runs the project's own checks of the routed partition and then the whole `signoff run` |
 
 Each flow stage saves a database in `build/flow` and is redone only when
 the content of its inputs changes. `.ci/run` installs what is missing and
