@@ -541,7 +541,7 @@ Floorplan
 ~~~~~~~~~
 
 The floorplan follows the data flow from west to east. The positions below
-are those of the first placement at ``LANES = 1``.
+are those of the outline of run ``flow-6`` (284.9 x 227.9 um).
 
 .. list-table::
    :header-rows: 1
@@ -566,13 +566,17 @@ are those of the first placement at ``LANES = 1``.
      - four ``fakeregfile_64x64`` stacked at MY, pins facing east, centred
        on the keep-out row
    * - central network
-     - 78 to 265
-     - crossbars, both pair engines, angle unit and scheduler, placed by
-       the timing-driven placer around the keep-out
+     - 78 to 234 (82% of the width)
+     - crossbars, both pair engines, angle unit and scheduler, placed
+       around the keep-out
    * - selection
-     - 265 to 283
+     - 234 to 285
      - ``u_user_store`` at R0 on the east edge, pins facing west, with the
        selection logic, the CSR and the ``rpt_`` and ``axil_`` pins
+
+The split between the central network and the selection follows the units'
+areas in the hierarchical trial, so that each region starts at 55% or less
+(``runs/floorplan_regions.rst``). The placer is not fenced to the regions.
 
 The sensor keep-out is 20 x 20 um centred at (170.1, 102.1) um, 60% of the
 width and 45% of the height. It is a hard placement blockage with routing

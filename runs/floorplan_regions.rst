@@ -63,3 +63,18 @@ The outline, and with it these figures, follows the synthesized area, so
 the table is repeated for each run in the run table's record. Placement
 does not fence the regions, so the placed density of a region can differ
 from its start.
+
+One lane, run ``flow-6``
+------------------------
+
+At one lane the outline shrank with the cell area while the selection kept
+its size, and with the split at 88% of the width the selection region
+started at 64.5%. The split moved to 82% of the width (233.6 um), which
+``regions.tcl`` and the central-network overflow check both use. From
+``build/flow/reports/regions.rpt``::
+
+   region        x0_um    x1_um   rows_um2  start_um2     start placed_um2    placed
+   ingest          1.1     51.4       8143       2821     34.6%       2977     36.6%
+   loader         51.4     69.7       3714        893     24.0%       1834     49.4%
+   central        69.7    233.6      35350      16980     48.0%      17075     48.3%
+   selection     233.6    283.8      10457       4254     40.7%       3502     33.5%

@@ -77,7 +77,7 @@ Global routing
 ``make flow-check-overflow`` passed (``PASS central_overflow: no overflow
 in the central network (total overflow 0)``). On a copy routed with 90% of
 every layer's tracks taken away it failed as it must: ``FAIL
-central_overflow: 14093 congested tiles in the central network (total
+central_overflow: 12918 congested tiles in the central network (total
 overflow 769047)``.
 
 Detailed routing

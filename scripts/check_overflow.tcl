@@ -1,7 +1,7 @@
 # Central-network overflow
 
 # The requirement is zero global-route overflow across the central network,
-# the region from the west edge of the column store to 88% of the width
+# the region from the west edge of the column store to 82% of the width
 # (as in flow/scripts/regions.tcl). The router's last congestion table gives
 # the total overflow. Where it is not zero, the router's congestion report
 # locates each overflowing tile, and those that touch the central network
@@ -25,7 +25,7 @@ if {$stack_x0 == 1e9} {
   error "no column-store macro in the database"
 }
 set central_x0 $stack_x0
-set central_x1 [expr {0.88 * $width}]
+set central_x1 [expr {0.82 * $width}]
 puts [format "overflow check: central network from x %.1f to %.1f um" $central_x0 $central_x1]
 
 # total overflow from the last congestion table in the log

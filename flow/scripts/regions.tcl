@@ -2,7 +2,7 @@
 
 # The regions follow the floorplan from west to east: ingest up to the east
 # edge of the port buffers (with the rows above and below them), loader up
-# to the column store, the central network from the column store to 88% of
+# to the column store, the central network from the column store to 82% of
 # the width, and selection. For each region the report gives its row area,
 # its start density and the density of the placed cells whose centres lie
 # in it.
@@ -48,8 +48,8 @@ lassign [extent u_column_store] stack_x0 stack_x1
 set regions [list \
   ingest [expr {[$core xMin] / double($dbu)}] $buffers_x1 {ingest} \
   loader $buffers_x1 $stack_x0 {loader} \
-  central $stack_x0 [expr {0.88 * $width}] {crossbar pair_engine angle_unit scheduler} \
-  selection [expr {0.88 * $width}] [expr {[$core xMax] / double($dbu)}] {selection csr}]
+  central $stack_x0 [expr {0.82 * $width}] {crossbar pair_engine angle_unit scheduler} \
+  selection [expr {0.82 * $width}] [expr {[$core xMax] / double($dbu)}] {selection csr}]
 
 # unit areas of the trial
 set unit_area {}
