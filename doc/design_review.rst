@@ -84,14 +84,16 @@ First review
      - The outline and region widths come from a hierarchical trial
        synthesis, with no region above 55% at the start.
      - hierarchical trial and region densities in the run records
-       (synthesis and floorplan regions); global-route overflow planned
+       (synthesis and floorplan regions, 48% or less at one lane); run
+       ``flow-8`` routes globally with no overflow in the central network
+       (``make flow-check-overflow``)
    * - DR-10
      - Four CORDIC iterations a cycle do not fit 889 ps, and two loop
        stages were missing.
      - medium
      - Two iterations a cycle and a loop table with every stage.
-     - ``scripts/step_loop.sh`` (55 cycles); placed timing misses by
-       193 ps (run ``flow-4``), still open
+     - ``scripts/step_loop.sh`` (55 cycles); placed setup WNS -32 ps,
+       within the 5% target (run ``flow-6``)
    * - DR-11
      - The IR-drop split gave the partition too much and the SoC too
        little.
@@ -138,8 +140,10 @@ Second review
      - medium
      - The synchronizer output passes two more flops, so assertion and
        release are both synchronous.
-     - bench runs ``reset_clk`` and ``reset_cfg``; placed timing of the
-       reset paths planned
+     - bench runs ``reset_clk`` and ``reset_cfg``; after the clock tree
+       the reset pins meet their one-period bound with 869 ps to spare,
+       and the synchronous resets are timed as ``clk`` paths (run
+       ``flow-8``)
    * - R2-4
      - A reset of one domain alone could repeat or invent a command sent
        as a toggle.
