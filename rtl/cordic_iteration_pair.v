@@ -6,8 +6,10 @@ module cordic_iteration_pair #(
 ) (
   input  wire                    clk,
   input  wire                    enable,
-  input  wire                    active,
-  input  wire                    positive_second,
+  input  wire                    u_subtract,
+  input  wire                    u_add,
+  input  wire                    v_subtract,
+  input  wire                    v_add,
   input  wire [WIDTH-1:0]        u_base,
   input  wire [WIDTH-1:0]        u_step,
   input  wire                    u_carry,
@@ -26,8 +28,6 @@ module cordic_iteration_pair #(
   wire [WIDTH-1:0]   u_step_shifted;
   wire [WIDTH-1:0]   v_base_shifted;
   wire [WIDTH-1:0]   v_step_shifted;
-  wire               u_subtract;
-  wire               v_subtract;
   wire [WIDTH-1:0]   u_from_v_base;
   wire [WIDTH-1:0]   u_from_v_step;
   wire [WIDTH-1:0]   v_from_u_base;
@@ -54,17 +54,15 @@ module cordic_iteration_pair #(
   assign v_step_shifted = $signed(v_step) >>> SHIFT;
 
   // second iteration: u2 = u1 -+ (v1 >>> SHIFT), v2 = v1 +- (u1 >>> SHIFT)
-  assign u_subtract = active && positive_second;
-  assign v_subtract = active && !positive_second;
-  assign u_from_v_base = !active ? {WIDTH{1'b0}} : u_subtract ? ~v_base_shifted : v_base_shifted;
-  assign u_from_v_step = !active ? {WIDTH{1'b0}} : u_subtract ? ~v_step_shifted : v_step_shifted;
-  assign v_from_u_base = !active ? {WIDTH{1'b0}} : v_subtract ? ~u_base_shifted : u_base_shifted;
-  assign v_from_u_step = !active ? {WIDTH{1'b0}} : v_subtract ? ~u_step_shifted : u_step_shifted;
+  assign u_from_v_base = ({WIDTH{u_subtract}} & ~v_base_shifted) | ({WIDTH{u_add}} & v_base_shifted);
+  assign u_from_v_step = ({WIDTH{u_subtract}} & ~v_step_shifted) | ({WIDTH{u_add}} & v_step_shifted);
+  assign v_from_u_base = ({WIDTH{v_subtract}} & ~u_base_shifted) | ({WIDTH{v_add}} & u_base_shifted);
+  assign v_from_u_step = ({WIDTH{v_subtract}} & ~u_step_shifted) | ({WIDTH{v_add}} & u_step_shifted);
 
   // Subtracting X + Y + c adds ~X + ~Y + 2 - c; these small terms and the
   // first iteration's carry-in form a two-bit row.
-  assign u_correction = {1'b0, u_carry} + (!active ? 2'd0 : u_subtract ? 2'd2 - {1'b0, v_low_carry} : {1'b0, v_low_carry});
-  assign v_correction = {1'b0, v_carry} + (!active ? 2'd0 : v_subtract ? 2'd2 - {1'b0, u_low_carry} : {1'b0, u_low_carry});
+  assign u_correction = {1'b0, u_carry} + (u_subtract ? 2'd2 - {1'b0, v_low_carry} : {1'b0, u_add && v_low_carry});
+  assign v_correction = {1'b0, v_carry} + (v_subtract ? 2'd2 - {1'b0, u_low_carry} : {1'b0, v_add && u_low_carry});
 
   carry_save_tree #(
     .ROWS (5),

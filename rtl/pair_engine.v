@@ -45,11 +45,12 @@ module pair_engine #(
   wire [16:0]          stage_valid;
   wire [16:0]          stage_active;
   wire                 phase_fold;
-  wire [15:0]          phase_positive;
+  wire [1:0]           phase_positive_start;
+  wire [15:2]          phase_positive_next;
   wire                 real_fold_start;
   wire                 real_fold_multiply;
-  wire                 real_fold_rotate;
-  wire [15:0]          real_positive;
+  wire                 real_fold_next;
+  wire [15:0]          real_positive_next;
   wire [32*LANES-1:0]  x_elements;
   wire [32*LANES-1:0]  y_elements;
   wire [32*LANES-1:0]  x_rotated;
@@ -87,17 +88,18 @@ module pair_engine #(
 
   // angle paths shared by the elements of a word
   rotator_angles u_angles (
-    .clk               (clk),
-    .stage_valid       (stage_valid[14:0]),
-    .active            (!rot_bypass),
-    .phi               (rot_phi),
-    .theta             (rot_theta),
-    .phase_fold        (phase_fold),
-    .phase_positive    (phase_positive),
-    .real_fold_start   (real_fold_start),
-    .real_fold_multiply(real_fold_multiply),
-    .real_fold_rotate  (real_fold_rotate),
-    .real_positive     (real_positive)
+    .clk                 (clk),
+    .stage_valid         (stage_valid[13:0]),
+    .active              (!rot_bypass),
+    .phi                 (rot_phi),
+    .theta               (rot_theta),
+    .phase_fold          (phase_fold),
+    .phase_positive_start(phase_positive_start),
+    .phase_positive_next (phase_positive_next),
+    .real_fold_start     (real_fold_start),
+    .real_fold_multiply  (real_fold_multiply),
+    .real_fold_next      (real_fold_next),
+    .real_positive_next  (real_positive_next)
   );
 
   // pick the elements to rotate
@@ -114,19 +116,20 @@ module pair_engine #(
   generate
     for (element = 0; element < LANES; element = element + 1) begin : lane
       rotator_element u_element (
-        .clk               (clk),
-        .stage_valid       (stage_valid),
-        .stage_active      (stage_active),
-        .phase_fold        (phase_fold),
-        .phase_positive    (phase_positive),
-        .real_fold_start   (real_fold_start),
-        .real_fold_multiply(real_fold_multiply),
-        .real_fold_rotate  (real_fold_rotate),
-        .real_positive     (real_positive),
-        .x                 (x_elements[32*element +: 32]),
-        .y                 (y_elements[32*element +: 32]),
-        .x_rotated         (x_rotated[32*element +: 32]),
-        .y_rotated         (y_rotated[32*element +: 32])
+        .clk                 (clk),
+        .stage_valid         (stage_valid),
+        .stage_active        (stage_active),
+        .phase_fold          (phase_fold),
+        .phase_positive_start(phase_positive_start),
+        .phase_positive_next (phase_positive_next),
+        .real_fold_start     (real_fold_start),
+        .real_fold_multiply  (real_fold_multiply),
+        .real_fold_next      (real_fold_next),
+        .real_positive_next  (real_positive_next),
+        .x                   (x_elements[32*element +: 32]),
+        .y                   (y_elements[32*element +: 32]),
+        .x_rotated           (x_rotated[32*element +: 32]),
+        .y_rotated           (y_rotated[32*element +: 32])
       );
     end
   endgenerate

@@ -32,6 +32,10 @@ module reduction #(
 
   wire [32*LANES-1:0]  x_elements;
   wire [32*LANES-1:0]  y_elements;
+  reg  [32*LANES-1:0]  x_operands;
+  reg  [32*LANES-1:0]  y_operands;
+  reg                  operand_first;
+  reg                  operand_valid;
 
   reg  [15:0]          square_high [0:4*LANES-1];
   reg  [15:0]          square_middle [0:4*LANES-1];
@@ -58,7 +62,7 @@ module reduction #(
   reg  [17:0]          high_carry [0:3];
 
   reg  [7:1]           closing;
-  reg  [TAG_WIDTH-1:0] tag_delay [1:3];
+  reg  [TAG_WIDTH-1:0] tag_delay [1:4];
 
   genvar element;
   genvar operand;
@@ -76,13 +80,32 @@ module reduction #(
     end
   endgenerate
 
+  // Register the selected operands before the multipliers, so that the
+  // lane select is not in series with them. The results are ready before
+  // res_valid with cycles to spare, so this adds no latency.
+  always @(posedge clk) begin
+    if (red_valid) begin
+      x_operands <= x_elements;
+      y_operands <= y_elements;
+      operand_first <= red_first;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= red_valid;
+    end
+  end
+
   // Split every 16x16 product into 8x8 quarter products on signed high and
   // unsigned low bytes. A square needs three, since its two middle quarters
   // are equal. Squares: xI, xQ, yI, yQ; cross products: xI yI, xQ yQ,
   // xI yQ, xQ yI.
   generate
     for (element = 0; element < LANES; element = element + 1) begin : split
-      wire [63:0] values = {y_elements[32*element +: 32], x_elements[32*element +: 32]};
+      wire [63:0] values = {y_operands[32*element +: 32], x_operands[32*element +: 32]};
 
       for (operand = 0; operand < 4; operand = operand + 1) begin : multiply
         wire [15:0]       square_value = values[16*operand +: 16];
@@ -103,7 +126,7 @@ module reduction #(
         wire signed [17:0] cross_low_product = left_bottom * right_bottom;
 
         always @(posedge clk) begin
-          if (red_valid) begin
+          if (operand_valid) begin
             square_high[4*element+operand] <= square_high_product[15:0];
             square_middle[4*element+operand] <= square_middle_product[15:0];
             square_low[4*element+operand] <= square_low_product[15:0];
@@ -118,8 +141,8 @@ module reduction #(
   endgenerate
 
   always @(posedge clk) begin
-    if (red_valid) begin
-      first_beat <= red_first;
+    if (operand_valid) begin
+      first_beat <= operand_first;
     end
   end
 
@@ -127,7 +150,7 @@ module reduction #(
     if (rst) begin
       valid_beat <= 1'b0;
     end else begin
-      valid_beat <= red_valid;
+      valid_beat <= operand_valid;
     end
   end
 
@@ -202,7 +225,7 @@ module reduction #(
 
       // resolve the low 18 bits, then the high 18 bits with their carry
       always @(posedge clk) begin
-        if (closing[2]) begin
+        if (closing[3]) begin
           low_total[quantity] <= {1'b0, sum[quantity][17:0]} + {1'b0, carry[quantity][17:0]};
           high_sum[quantity] <= sum[quantity][35:18];
           high_carry[quantity] <= carry[quantity][35:18];
@@ -211,15 +234,15 @@ module reduction #(
     end
   endgenerate
 
-  // The results load three cycles before res_valid and hold, because the
+  // The results load two cycles before res_valid and hold, because the
   // next pass ends at least four beats later (asserted below).
   always @(posedge clk) begin
-    if (closing[3]) begin
+    if (closing[4]) begin
       res_a <= {high_sum[0][16:0] + high_carry[0][16:0] + {16'd0, low_total[0][18]}, low_total[0][17:0]};
       res_b <= {high_sum[1][16:0] + high_carry[1][16:0] + {16'd0, low_total[1][18]}, low_total[1][17:0]};
       res_cr <= {high_sum[2] + high_carry[2] + {17'd0, low_total[2][18]}, low_total[2][17:0]};
       res_ci <= {high_sum[3] + high_carry[3] + {17'd0, low_total[3][18]}, low_total[3][17:0]};
-      res_tag <= tag_delay[3];
+      res_tag <= tag_delay[4];
     end
   end
 
@@ -236,7 +259,7 @@ module reduction #(
     if (red_valid && red_last) begin
       tag_delay[1] <= red_tag;
     end
-    for (index = 2; index <= 3; index = index + 1) begin
+    for (index = 2; index <= 4; index = index + 1) begin
       if (closing[index-1]) begin
         tag_delay[index] <= tag_delay[index-1];
       end

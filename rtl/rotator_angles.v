@@ -2,16 +2,17 @@
 
 module rotator_angles (
   input  wire        clk,
-  input  wire [14:0] stage_valid,
+  input  wire [13:0] stage_valid,
   input  wire        active,
   input  wire [15:0] phi,
   input  wire [15:0] theta,
   output wire        phase_fold,
-  output wire [15:0] phase_positive,
+  output wire [1:0]  phase_positive_start,
+  output wire [15:2] phase_positive_next,
   output wire        real_fold_start,
   output wire        real_fold_multiply,
-  output wire        real_fold_rotate,
-  output wire [15:0] real_positive
+  output wire        real_fold_next,
+  output wire [15:0] real_positive_next
 );
 
   function integer arctangent;
@@ -44,17 +45,23 @@ module rotator_angles (
   reg  [15:0] phase_offset;
   wire [15:0] phase_first;
   wire [15:0] phase_second;
+  wire [15:0] phase_second_down;
+  wire [15:0] phase_second_up;
+  wire [15:0] phase_third_down_down;
+  wire [15:0] phase_third_down_up;
+  wire [15:0] phase_third_up_down;
+  wire [15:0] phase_third_up_up;
   wire [15:0] phase_third_down;
   wire [15:0] phase_third_up;
 
   wire [15:0] real_start;
   wire [15:0] real_first;
 
-  reg  [7:1][15:0] phase_angle;
-  reg  [7:1][1:0]  phase_direction;
-  reg  [15:1][15:0] real_angle;
-  reg  [15:8][1:0]  real_direction;
-  reg  [8:1]  real_fold_delay;
+  reg  [6:1][15:0] phase_angle;
+  reg  [6:1][1:0]  phase_direction;
+  reg  [14:1][15:0] real_angle;
+  reg  [14:8][1:0]  real_direction;
+  reg  [7:1]  real_fold_delay;
   reg  [7:1][1:0]  real_start_direction;
 
   genvar stage;
@@ -66,7 +73,9 @@ module rotator_angles (
   // simulation.
 
   // Every stage but the first finds its two directions from registers, so
-  // the angle adds run one stage ahead of the data they steer.
+  // the angle adds run one stage ahead of the data they steer. The
+  // directions leave as they are found, and each rotator stage registers
+  // its own decoded copy.
 
   // fold -phi into [-16384, 16384]; phi = -32768 folds down
   assign fold_up = phi[15:14] == 2'b10 && phi[13:0] != 14'd0;
@@ -74,7 +83,9 @@ module rotator_angles (
   assign phase_fold = active && (fold_up || fold_down);
   assign phase_positive_first = fold_up || (!fold_down && (phi[15] || phi == 16'd0));
 
-  // take -phi, the fold and iteration 0 as one add to ~phi
+  // Take -phi, the fold and iteration 0 as one add to ~phi, and step by
+  // iteration 1 in both directions and by iteration 2 in all four as
+  // parallel adds to ~phi; the signs then pick the results.
   always @(*) begin
     case ({fold_up, fold_down, phase_positive_first})
       3'b101:  phase_offset = 16'd1 - 16'd16384 - 16'd8192;
@@ -85,54 +96,61 @@ module rotator_angles (
   end
 
   assign phase_first = ~phi + phase_offset;
-  assign phase_second = phase_first[15] ? phase_first + 16'd4836 : phase_first - 16'd4836;
-  assign phase_third_down = phase_second - 16'd2555;
-  assign phase_third_up = phase_second + 16'd2555;
-  assign phase_positive[0] = phase_positive_first;
-  assign phase_positive[1] = !phase_first[15];
+  assign phase_second_down = ~phi + (phase_offset - 16'd4836);
+  assign phase_second_up = ~phi + (phase_offset + 16'd4836);
+  assign phase_third_down_down = ~phi + (phase_offset - 16'd4836 - 16'd2555);
+  assign phase_third_down_up = ~phi + (phase_offset - 16'd4836 + 16'd2555);
+  assign phase_third_up_down = ~phi + (phase_offset + 16'd4836 - 16'd2555);
+  assign phase_third_up_up = ~phi + (phase_offset + 16'd4836 + 16'd2555);
+  assign phase_second = phase_first[15] ? phase_second_up : phase_second_down;
+  assign phase_third_down = phase_first[15] ? phase_third_up_down : phase_third_down_down;
+  assign phase_third_up = phase_first[15] ? phase_third_up_up : phase_third_down_up;
+  assign phase_positive_start[0] = phase_positive_first;
+  assign phase_positive_start[1] = !phase_first[15];
+  assign phase_positive_next[3:2] = {phase_second[15] ? !phase_third_up[15] : !phase_third_down[15], !phase_second[15]};
 
   always @(posedge clk) begin
     if (stage_valid[0]) begin
       phase_angle[1] <= phase_second;
-      phase_direction[1] <= {phase_second[15] ? !phase_third_up[15] : !phase_third_down[15], !phase_second[15]};
+      phase_direction[1] <= phase_positive_next[3:2];
     end
   end
 
-  // phase stages 2 to 8
+  // directions of phase stages 3 to 8
   generate
-    for (stage = 2; stage <= 8; stage = stage + 1) begin : phase_stage
-      assign phase_positive[2*stage-1:2*stage-2] = phase_direction[stage-1];
+    for (stage = 2; stage <= 7; stage = stage + 1) begin : phase_stage
+      wire [15:0] angle = phase_angle[stage-1];
+      wire [1:0]  direction = phase_direction[stage-1];
+      reg  [15:0] step;
+      reg  [15:0] step_down;
+      reg  [15:0] step_up;
+      wire [15:0] after;
+      wire [15:0] after_down;
+      wire [15:0] after_up;
 
-      if (stage < 8) begin : next
-        wire [15:0] angle = phase_angle[stage-1];
-        wire [1:0]  direction = phase_direction[stage-1];
-        reg  [15:0] step;
-        reg  [15:0] step_down;
-        reg  [15:0] step_up;
-        wire [15:0] after;
-        wire [15:0] after_down;
-        wire [15:0] after_up;
+      // Step by both iterations, and by the next one in either direction,
+      // as three parallel adds of constants.
+      localparam [15:0] FIRST = arctangent(2 * stage - 2);
+      localparam [15:0] SECOND = arctangent(2 * stage - 1);
+      localparam [15:0] NEXT = arctangent(2 * stage);
 
-        // Step by both iterations, and by the next one in either direction,
-        // as three parallel adds of constants.
-        localparam [15:0] FIRST = arctangent(2 * stage - 2);
-        localparam [15:0] SECOND = arctangent(2 * stage - 1);
-        localparam [15:0] NEXT = arctangent(2 * stage);
+      always @(*) begin
+        step = (direction[0] ? -FIRST : FIRST) + (direction[1] ? -SECOND : SECOND);
+        step_down = step - NEXT;
+        step_up = step + NEXT;
+      end
 
-        always @(*) begin
-          step = (direction[0] ? -FIRST : FIRST) + (direction[1] ? -SECOND : SECOND);
-          step_down = step - NEXT;
-          step_up = step + NEXT;
-        end
+      assign after = angle + step;
+      assign after_down = angle + step_down;
+      assign after_up = angle + step_up;
 
-        assign after = angle + step;
-        assign after_down = angle + step_down;
-        assign after_up = angle + step_up;
+      assign phase_positive_next[2*stage+1:2*stage] = {after[15] ? !after_up[15] : !after_down[15], !after[15]};
 
+      if (stage < 7) begin : hold
         always @(posedge clk) begin
           if (stage_valid[stage-1]) begin
             phase_angle[stage] <= after;
-            phase_direction[stage] <= {after[15] ? !after_up[15] : !after_down[15], !after[15]};
+            phase_direction[stage] <= phase_positive_next[2*stage+1:2*stage];
           end
         end
       end
@@ -155,6 +173,10 @@ module rotator_angles (
     for (index = 2; index <= 8; index = index + 1) begin
       if (stage_valid[index-1]) begin
         real_angle[index] <= real_angle[index-1];
+      end
+    end
+    for (index = 2; index <= 7; index = index + 1) begin
+      if (stage_valid[index-1]) begin
         real_fold_delay[index] <= real_fold_delay[index-1];
       end
     end
@@ -169,41 +191,42 @@ module rotator_angles (
   end
 
   assign real_fold_multiply = real_fold_delay[5];
-  assign real_fold_rotate = real_fold_delay[8];
+  assign real_fold_next = real_fold_delay[7];
+  assign real_positive_next[1:0] = real_start_direction[7];
 
-  // real stages 9 to 16
+  // directions of real stages 2 to 8
   generate
-    for (stage = 1; stage <= 8; stage = stage + 1) begin : real_stage
-      assign real_positive[2*stage-1:2*stage-2] = real_direction[stage+7];
+    for (stage = 1; stage <= 7; stage = stage + 1) begin : real_stage
+      wire [15:0] angle = real_angle[stage+7];
+      wire [1:0]  direction = real_direction[stage+7];
+      reg  [15:0] step;
+      reg  [15:0] step_down;
+      reg  [15:0] step_up;
+      wire [15:0] after;
+      wire [15:0] after_down;
+      wire [15:0] after_up;
 
-      if (stage < 8) begin : next
-        wire [15:0] angle = real_angle[stage+7];
-        wire [1:0]  direction = real_direction[stage+7];
-        reg  [15:0] step;
-        reg  [15:0] step_down;
-        reg  [15:0] step_up;
-        wire [15:0] after;
-        wire [15:0] after_down;
-        wire [15:0] after_up;
+      localparam [15:0] FIRST = arctangent(2 * stage - 2);
+      localparam [15:0] SECOND = arctangent(2 * stage - 1);
+      localparam [15:0] NEXT = arctangent(2 * stage);
 
-        localparam [15:0] FIRST = arctangent(2 * stage - 2);
-        localparam [15:0] SECOND = arctangent(2 * stage - 1);
-        localparam [15:0] NEXT = arctangent(2 * stage);
+      always @(*) begin
+        step = (direction[0] ? -FIRST : FIRST) + (direction[1] ? -SECOND : SECOND);
+        step_down = step - NEXT;
+        step_up = step + NEXT;
+      end
 
-        always @(*) begin
-          step = (direction[0] ? -FIRST : FIRST) + (direction[1] ? -SECOND : SECOND);
-          step_down = step - NEXT;
-          step_up = step + NEXT;
-        end
+      assign after = angle + step;
+      assign after_down = angle + step_down;
+      assign after_up = angle + step_up;
 
-        assign after = angle + step;
-        assign after_down = angle + step_down;
-        assign after_up = angle + step_up;
+      assign real_positive_next[2*stage+1:2*stage] = {after[15] ? !after_up[15] : !after_down[15], !after[15]};
 
+      if (stage < 7) begin : hold
         always @(posedge clk) begin
           if (stage_valid[stage+7]) begin
             real_angle[stage+8] <= after;
-            real_direction[stage+8] <= {after[15] ? !after_up[15] : !after_down[15], !after[15]};
+            real_direction[stage+8] <= real_positive_next[2*stage+1:2*stage];
           end
         end
       end
