@@ -195,10 +195,10 @@ first pair of a pass. The second pair of a pass is written one cycle later.
    * - phase vectoring, (a - b) times K alongside
      - 8
      -
-   * - rotation-angle vectoring
+   * - rotation-angle vectoring, convergence test alongside
      - 8
      -
-   * - convergence test and context-table write
+   * - theta rounding and context-table write
      - 2
      - context table
    * - total

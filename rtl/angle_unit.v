@@ -57,7 +57,7 @@ module angle_unit #(
   reg  [TAG_WIDTH-1:0] tag_delay [1:19];
   reg  [19:1]          engine_delay;
   reg  [4:0]           shift_delay [1:19];
-  reg  [15:0]          tau2_delay [1:17];
+  reg  [15:0]          tau2_delay [1:14];
   reg  [16:0]          a_unrounded;
   reg  [16:0]          b_unrounded;
   reg  [17:0]          cr_unrounded;
@@ -81,7 +81,6 @@ module angle_unit #(
   reg  [16:0]          difference;
   reg                  swap [7:10];
   wire signed [20:0]   kab_magnitude;
-  reg  [19:0]          correlation_delay [11:12];
 
   wire signed [21:0]   angle_x [11:18];
   wire signed [21:0]   angle_y [11:18];
@@ -272,22 +271,13 @@ module angle_unit #(
   end
 
   // convergence test on the gain-corrected |c|
-  always @(posedge clk) begin
-    if (valid_delay[10]) begin
-      correlation_delay[11] <= phase_x[10];
-    end
-    if (valid_delay[11]) begin
-      correlation_delay[12] <= correlation_delay[11];
-    end
-  end
-
   convergence_test u_test (
     .clk        (clk),
-    .enable     (valid_delay[19:12]),
-    .correlation(correlation_delay[12]),
-    .a_norm     (a_norm[15]),
-    .b_norm     (b_norm[15]),
-    .tau2       (tau2_delay[17]),
+    .enable     (valid_delay[19:10]),
+    .correlation(phase_x[10]),
+    .a_norm     (a_norm[12]),
+    .b_norm     (b_norm[12]),
+    .tau2       (tau2_delay[14]),
     .passed     (res_pass)
   );
 
@@ -306,7 +296,7 @@ module angle_unit #(
         b_norm[index] <= b_norm[index-1];
       end
     end
-    for (index = 2; index <= 17; index = index + 1) begin
+    for (index = 2; index <= 14; index = index + 1) begin
       if (valid_delay[index-1]) begin
         tau2_delay[index] <= tau2_delay[index-1];
       end

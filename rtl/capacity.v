@@ -400,7 +400,9 @@ module capacity (
     endcase
   end
 
-  wire [30:0] offset_sum = {1'b0, select_value} + {18'd0, rank_offset} + {30'd0, select_carry};
+  // add the carry as the adder's carry-in, below a 1 in the spare low bit
+  wire [31:0] offset_total = {1'b0, select_value, 1'b1} + {18'd0, rank_offset, select_carry};
+  wire [30:0] offset_sum = offset_total[31:1];
 
   always @(posedge clk) begin
     if (rst) begin

@@ -2,7 +2,7 @@
 
 module convergence_test (
   input  wire        clk,
-  input  wire [7:0]  enable,
+  input  wire [9:0]  enable,
   input  wire [19:0] correlation,
   input  wire [16:0] a_norm,
   input  wire [16:0] b_norm,
@@ -17,36 +17,32 @@ module convergence_test (
   reg  [28:0]    low;
   reg  [25:0]    scaled;
   reg  [16:0]    magnitude;
-  reg  [16:0]    magnitude_delay;
   reg  [33:0]    area_sum;
   reg  [33:0]    area_carry;
   reg  [33:0]    area;
   reg  [33:0]    square_sum;
   reg  [33:0]    square_carry;
-  reg  [50:0]    threshold_sum;
-  reg  [50:0]    threshold_carry;
+  reg  [33:0]    square;
+  reg  [49:0]    threshold_sum;
+  reg  [49:0]    threshold_carry;
+  reg  [49:0]    threshold;
   reg  [1:0]     nonzero;
-  reg            low_carry;
-  reg            negative_without;
-  reg            negative_with;
+  reg  [9:7]     passing;
 
   wire [28:0]    low_shifted;
   wire [17*34-1:0] area_rows;
   wire [17*34-1:0] square_rows;
-  wire [34*51-1:0] threshold_rows;
+  wire [16*50-1:0] threshold_rows;
   wire [33:0]    next_area_sum;
   wire [33:0]    next_area_carry;
   wire [33:0]    next_square_sum;
   wire [33:0]    next_square_carry;
-  wire [50:0]    next_threshold_sum;
-  wire [50:0]    next_threshold_carry;
-  wire [50:0]    difference_sum;
-  wire [50:0]    difference_carry;
-  wire [25:0]    low_total;
-  wire [25:0]    high_total;
-  wire [25:0]    high_total_plus;
+  wire [49:0]    next_threshold_sum;
+  wire [49:0]    next_threshold_carry;
+  wire [50:0]    difference;
 
   genvar row;
+  integer index;
 
   // Form cm = (Kc * IK + 2^17) >>> 18 with IK = 39797 = 39 * 2^10 - 139,
   // where 39Kc = 8 * 5Kc - Kc and 139Kc = 16 * 9Kc - 5Kc share 5Kc and 9Kc.
@@ -83,6 +79,38 @@ module convergence_test (
   // The products below are sums of non-negative partial-product rows, so a
   // carry-save tree as wide as the product never drops a carry.
 
+  // reduce cm^2 to two rows, then add them
+  generate
+    for (row = 0; row < 17; row = row + 1) begin : square_partial
+      assign square_rows[34*row +: 34] = {17'd0, magnitude & {17{magnitude[row]}}} << row;
+    end
+  endgenerate
+
+  carry_save_tree #(
+    .ROWS (17),
+    .WIDTH(34)
+  ) u_square (
+    .rows (square_rows),
+    .sum  (next_square_sum),
+    .carry(next_square_carry)
+  );
+
+  always @(posedge clk) begin
+    if (enable[4]) begin
+      square_sum <= next_square_sum;
+      square_carry <= next_square_carry;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (enable[5]) begin
+      square <= square_sum + square_carry;
+    end
+  end
+
+  // The threshold product needs only the norms and tau2, so it runs
+  // alongside the cm chain and is ready in the same cycle as cm^2.
+
   // reduce a_n * b_n to two rows, then add them
   generate
     for (row = 0; row < 17; row = row + 1) begin : area_partial
@@ -100,86 +128,67 @@ module convergence_test (
   );
 
   always @(posedge clk) begin
-    if (enable[3]) begin
+    if (enable[2]) begin
       area_sum <= next_area_sum;
       area_carry <= next_area_carry;
     end
   end
 
   always @(posedge clk) begin
-    if (enable[4]) begin
+    if (enable[3]) begin
       area <= area_sum + area_carry;
-      magnitude_delay <= magnitude;
     end
   end
 
-  // reduce tau2 * a_n * b_n and cm^2 to two rows each
+  // reduce tau2 * a_n * b_n to two rows, then add them
   generate
-    for (row = 0; row < 34; row = row + 1) begin : threshold_partial
-      assign threshold_rows[51*row +: 51] = {35'd0, tau2 & {16{area[row]}}} << row;
-    end
-    for (row = 0; row < 17; row = row + 1) begin : square_partial
-      assign square_rows[34*row +: 34] = {17'd0, magnitude_delay & {17{magnitude_delay[row]}}} << row;
+    for (row = 0; row < 16; row = row + 1) begin : threshold_partial
+      assign threshold_rows[50*row +: 50] = {16'd0, area & {34{tau2[row]}}} << row;
     end
   endgenerate
 
   carry_save_tree #(
-    .ROWS (34),
-    .WIDTH(51)
+    .ROWS (16),
+    .WIDTH(50)
   ) u_threshold (
     .rows (threshold_rows),
     .sum  (next_threshold_sum),
     .carry(next_threshold_carry)
   );
 
-  carry_save_tree #(
-    .ROWS (17),
-    .WIDTH(34)
-  ) u_square (
-    .rows (square_rows),
-    .sum  (next_square_sum),
-    .carry(next_square_carry)
-  );
-
   always @(posedge clk) begin
-    if (enable[5]) begin
+    if (enable[4]) begin
       threshold_sum <= next_threshold_sum;
       threshold_carry <= next_threshold_carry;
-      square_sum <= next_square_sum;
-      square_carry <= next_square_carry;
       nonzero[0] <= tau2 != 16'd0;
     end
   end
 
-  // Take the sign of cm^2 * 2^16 - tau2 * a_n * b_n modulo 2^51. The two
-  // inverted rows need +2, placed in the free low bits of a square row.
-  carry_save_tree #(
-    .ROWS (4),
-    .WIDTH(51)
-  ) u_difference (
-    .rows ({~threshold_carry, ~threshold_sum, {1'b0, square_carry, 16'd0}, {1'b0, square_sum, 16'd2}}),
-    .sum  (difference_sum),
-    .carry(difference_carry)
-  );
-
-  // split the sign's carry chain at bit 25, selecting the upper half
-  assign low_total = {1'b0, difference_sum[24:0]} + {1'b0, difference_carry[24:0]};
-  assign high_total = difference_sum[50:25] + difference_carry[50:25];
-  assign high_total_plus = difference_sum[50:25] + difference_carry[50:25] + 26'd1;
-
   always @(posedge clk) begin
-    if (enable[6]) begin
-      low_carry <= low_total[25];
-      negative_without <= high_total[25];
-      negative_with <= high_total_plus[25];
+    if (enable[5]) begin
+      threshold <= threshold_sum + threshold_carry;
       nonzero[1] <= nonzero[0];
     end
   end
 
-  // pass on a negative difference with a nonzero threshold
+  // pass on cm^2 * 2^16 below the threshold with a nonzero tau2
+  assign difference = {1'b0, square, 16'd0} - {1'b0, threshold};
+
   always @(posedge clk) begin
-    if (enable[7]) begin
-      passed <= nonzero[1] && (low_carry ? negative_with : negative_without);
+    if (enable[6]) begin
+      passing[7] <= nonzero[1] && difference[50];
+    end
+  end
+
+  // wait for the rotation-angle vectoring
+  always @(posedge clk) begin
+    for (index = 8; index <= 9; index = index + 1) begin
+      if (enable[index-1]) begin
+        passing[index] <= passing[index-1];
+      end
+    end
+    if (enable[9]) begin
+      passed <= passing[9];
     end
   end
 

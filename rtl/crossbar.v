@@ -89,7 +89,9 @@ module crossbar #(
   reg [63:0] slot_y0;
   reg [63:0] slot_x1;
   reg [63:0] slot_y1;
-  reg [1:0]  wr_lanes;
+  reg [15:0] wr_lanes;
+
+  genvar copy;
 
   // route columns to slots
   wire fetch_round1 = fetch_tag[9];
@@ -203,18 +205,33 @@ module crossbar #(
       wr_data1 <= column1;
       wr_data2 <= column2;
       wr_data3 <= column3;
-      wr_lanes <= writeback_lanes;
     end else if (ld_wr_valid) begin
       wr_addr <= ld_wr_addr;
       wr_data0 <= ld_wr_data0;
       wr_data1 <= ld_wr_data1;
       wr_data2 <= ld_wr_data2;
       wr_data3 <= ld_wr_data3;
-      wr_lanes <= 2'b11;
     end
   end
 
-  assign wr_mask = {{32{wr_lanes[1]}}, {32{wr_lanes[0]}}};
+  // Each lane bit of the mask reaches 128 SRAM pins, 32 in each column
+  // bank, which is too much load for one flop. Eight copies of each lane
+  // bit drive four mask bits each, and the keep attribute stops synthesis
+  // from merging them.
+  generate
+    for (copy = 0; copy < 16; copy = copy + 1) begin : g_mask
+      (* keep *)
+      always @(posedge clk) begin
+        if (writeback_due) begin
+          wr_lanes[copy] <= writeback_lanes[copy / 8];
+        end else if (ld_wr_valid) begin
+          wr_lanes[copy] <= 1'b1;
+        end
+      end
+
+      assign wr_mask[4*copy +: 4] = {4{wr_lanes[copy]}};
+    end
+  endgenerate
 
   // check accumulate enable and lockstep
   always @(posedge clk) begin

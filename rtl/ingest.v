@@ -78,7 +78,6 @@ module ingest (
   reg         beat_valid;
   reg         beat_last;
   reg [3:0]   beat_port;
-  reg [3:0]   beat_add;
   reg [255:0] beat_data;
   reg [6:0]   beat_user;
   reg [15:0]  beat_noise;
@@ -97,10 +96,10 @@ module ingest (
   // leaves a flop. The port's first-beat flag is the one that the previous
   // beat leaves behind.
   wire [3:0] fresh_next;
+  wire [3:0] add_next = (4'd1 << ce_tuser[8:7]) & ~fresh_next;
 
   always @(posedge clk) begin
     if (ce_tvalid) begin
-      beat_add         <= (4'd1 << ce_tuser[8:7]) & ~fresh_next;
       beat_last        <= ce_tlast;
       beat_port        <= 4'd1 << ce_tuser[8:7];
       beat_data        <= ce_tdata;
@@ -122,20 +121,29 @@ module ingest (
   wire       beat_close = beat_valid & beat_last;
 
   // add the beat to its port's sum, or load it on the port's first beat
-  reg [351:0] bank_base;
-
-  always @(*) begin
-    bank_base = 352'd0;
-    for (i = 0; i < 4; i = i + 1) begin
-      bank_base = bank_base | (accumulators[352*i +: 352] & {352{beat_add[i]}});
-    end
-  end
-
   wire [351:0] bank_sum;
 
   generate
     for (k = 0; k < 16; k = k + 1) begin : g_sum
-      assign bank_sum[22*k +: 22] = bank_base[22*k +: 22] + {{6{beat_data[16*k+15]}}, beat_data[16*k +: 16]};
+      reg  [3:0]  beat_add;
+      wire [21:0] bank_base;
+
+      // Each sum has its own copy of the add flags, so that a flag drives
+      // 22 bits of the bank select rather than 352. The keep attribute
+      // stops synthesis from merging the copies back into one.
+      (* keep *)
+      always @(posedge clk) begin
+        if (ce_tvalid) begin
+          beat_add <= add_next;
+        end
+      end
+
+      assign bank_base = (accumulators[22*k +: 22] & {22{beat_add[0]}})
+                       | (accumulators[352+22*k +: 22] & {22{beat_add[1]}})
+                       | (accumulators[704+22*k +: 22] & {22{beat_add[2]}})
+                       | (accumulators[1056+22*k +: 22] & {22{beat_add[3]}});
+
+      assign bank_sum[22*k +: 22] = bank_base + {{6{beat_data[16*k+15]}}, beat_data[16*k +: 16]};
     end
   endgenerate
 

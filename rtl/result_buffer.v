@@ -60,6 +60,10 @@ module result_buffer (
   reg [9:0]  low_done;
   reg [9:0]  high_done;
   reg [3:0]  head;
+  reg [3:0]  head_for_header;
+  reg [3:0]  head_for_norms;
+  reg [3:0]  head_for_low;
+  reg [3:0]  head_for_high;
 
   // entry contents
   reg [35:0] header [0:9];
@@ -177,22 +181,36 @@ module result_buffer (
     end
   end
 
-  // retire in sequence order
+  // Retire in sequence order. The head entry is read through 10-way
+  // selects over 200 bits, too much load for one set of pointer flops, so
+  // each group of fields has its own copy of the pointer. The keep
+  // attribute stops synthesis from merging the copies.
+  wire [3:0] head_next = (head == 4'd9) ? 4'd0 : head + 4'd1;
+
+  (* keep *)
   always @(posedge clk) begin
     if (rst) begin
       head <= 4'd0;
+      head_for_header <= 4'd0;
+      head_for_norms <= 4'd0;
+      head_for_low <= 4'd0;
+      head_for_high <= 4'd0;
     end else if (retire) begin
-      head <= (head == 4'd9) ? 4'd0 : head + 4'd1;
+      head <= head_next;
+      head_for_header <= head_next;
+      head_for_norms <= head_next;
+      head_for_low <= head_next;
+      head_for_high <= head_next;
     end
   end
 
   assign entry_free = ~reserved;
 
   // read the head entry
-  wire [35:0] head_header = header[head];
-  wire [77:0] head_norms = norms[head];
-  wire [45:0] head_low = energy_low[head];
-  wire [45:0] head_high = energy_high[head];
+  wire [35:0] head_header = header[head_for_header];
+  wire [77:0] head_norms = norms[head_for_norms];
+  wire [45:0] head_low = energy_low[head_for_low];
+  wire [45:0] head_high = energy_high[head_for_high];
 
   assign head_reserved = reserved[head];
   assign head_empty = head_header[35];
@@ -232,6 +250,7 @@ module result_buffer (
       if (energy_valid && !energy_word) assert (!low_done[energy_index] && !energy_empty) else $error("selection: second V word 4 for entry %0d", energy_index);
       if (energy_valid && energy_word) assert (!high_done[energy_index] && !energy_empty) else $error("selection: second V word 5 for entry %0d", energy_index);
       if (retire) assert (head_reserved && (head_empty ? !(sorted[head] || low_done[head] || high_done[head]) : head_complete)) else $error("selection: entry %0d retired without exactly its results", head);
+      assert (head_for_header == head && head_for_norms == head && head_for_low == head && head_for_high == head) else $error("selection: head pointer copies differ");
     end
   end
 
