@@ -139,5 +139,18 @@ SRAM rests on the kit's typical-only SRAM views and is an estimate.
      - not reached
      - ``clock_tree.rst``, ``route_first.rst``
 
+   * - ``flow-9``
+     - ``03ebb78ce729``, ABC area script
+     - placement, four threads
+     - 204,320 synthesized, 205,566 placed
+     - 31,009
+     - 47%
+     - -2.9
+     - -0.014
+     - -16 (ideal clocks)
+     - not reported
+     - not run
+     - ``rtl_depth.rst``
+
 No run has finished detailed routing, so there is no DRC count. The grid's
 sizes are derived in ``power_grid.rst``.

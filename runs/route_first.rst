@@ -93,9 +93,13 @@ Pin access took 9 minutes on eight threads. The first pass then grew from
    elapsed time = 00:04:50, memory = 37876.65 (MB).
    Out of memory: Killed process 23641 (openroad.bin) total-vm:45836352kB, anon-rss:44995576kB
 
-That run kept the router's guide updates (``-save_guide_updates``), which
-``route.tcl`` no longer asks for. Whether the memory follows that option,
-the thread count or the size of the design was not settled in this run.
+That run kept the router's guide updates (``-save_guide_updates``). A
+second run without them, which ``route.tcl`` now is, grew the same way
+(20,763 MB at 10%, 37,859 MB at 20%, eight threads) and was stopped before
+the kernel stopped it. The pass reported no violations at 10% or 20%.
+Whether the growth follows the thread count, the power grid's 6.25 million
+V1 shapes that the router loads (``V1 shape region query size =
+6251426``) or the size of the design was not settled in these runs.
 
 Not run
 -------

@@ -671,6 +671,18 @@ sources.VDD = [
   ["M7", 280.180, 186.080],
   ["M7", 280.180, 206.080],
   ["M7", 280.180, 226.080],
+  ["M7", 285.580, 6.080],
+  ["M7", 285.580, 26.080],
+  ["M7", 285.580, 46.080],
+  ["M7", 285.580, 66.080],
+  ["M7", 285.580, 86.080],
+  ["M7", 285.580, 106.080],
+  ["M7", 285.580, 126.080],
+  ["M7", 285.580, 146.080],
+  ["M7", 285.580, 166.080],
+  ["M7", 285.580, 186.080],
+  ["M7", 285.580, 206.080],
+  ["M7", 285.580, 226.080],
 ]
 sources.VSS = [
   ["M7", 2.080, 16.080],
@@ -1256,5 +1268,16 @@ sources.VSS = [
   ["M7", 282.880, 176.080],
   ["M7", 282.880, 196.080],
   ["M7", 282.880, 216.080],
+  ["M7", 288.280, 16.080],
+  ["M7", 288.280, 36.080],
+  ["M7", 288.280, 56.080],
+  ["M7", 288.280, 76.080],
+  ["M7", 288.280, 96.080],
+  ["M7", 288.280, 116.080],
+  ["M7", 288.280, 136.080],
+  ["M7", 288.280, 156.080],
+  ["M7", 288.280, 176.080],
+  ["M7", 288.280, 196.080],
+  ["M7", 288.280, 216.080],
 ]
 # end power sources

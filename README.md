@@ -20,15 +20,17 @@ unnamed is light grey.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/README.rst`, all on RTL
-`b990ab28fefc` (SHA-256 of `rtl/*.v`), and from the testbench. Timing is at
+Figures come from the runs named in `runs/README.rst` and from the
+testbench. Run `flow-9` is on the current RTL (`03ebb78ce729`, SHA-256 of
+`rtl/*.v`); runs `flow-6` to `flow-8` are on the RTL before its logic-depth
+changes (`b990ab28fefc`), which kept every latency and result. Timing is at
 the slow corner with OCV and uncertainty. Every path through an SRAM rests
 on the kit's typical-only SRAM views, so those figures are estimates. No
 run has finished detailed routing, so nothing below is signed off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| placed setup WNS | -44 ps or better (5% of 889 ps) | -32 ps, TNS -0.13 ns | run `flow-6`, ideal clocks |
+| placed setup WNS | -44 ps or better (5% of 889 ps) | -2.9 ps, TNS -0.014 ns (-32 ps on the earlier RTL) | runs `flow-9` and `flow-6`, ideal clocks |
 | setup after the clock tree | 0 ps | WNS -64 ps, TNS -8.1 ns (-112 ps at global routing) | run `flow-8` |
 | hold, fast corner | 0 ps | -128 ps on SRAM inputs after 4,640 hold buffers | run `flow-8` |
 | clock insertion, skew (slow) | 320 ps, 30 ps | 439 ps mean, 179 ps earliest to latest | run `flow-8`, `reports/cts_trees.rpt` |
@@ -37,11 +39,11 @@ run has finished detailed routing, so nothing below is signed off.
 | cycles per matrix, sustained | 130 (locked, stated for two lanes) | 230 at `LANES = 1` | bench run `workload` |
 | matrices per 0.5 ms slot | 281 cycles per matrix | 230 | bench run `workload` |
 | step loop | 66 cycles | 55 | `scripts/step_loop.sh` |
-| synthesized cells | 150,000 (1.5 x the planned ceiling) | 186,630 (buffers and ties aside) | `signoff --only size`, run `flow-6` |
-| starting utilization, aspect | 46%, width 1.25 x height | 46.1%, 284.9 x 227.9 um | run `flow-6`, `make check-floorplan` |
-| SLVT share | 35% of cells | 9.0% placed | run `flow-6`, `make check-floorplan` |
+| synthesized cells | 150,000 (1.5 x the planned ceiling) | 197,580 (buffers and ties aside) | `signoff --only size`, run `flow-9` |
+| starting utilization, aspect | 46%, width 1.25 x height | 46.1%, 289.6 x 231.7 um | run `flow-9`, `make check-floorplan` |
+| SLVT share | 35% of cells | 7.3% placed | run `flow-9`, `make check-floorplan` |
 | scan | 16 chains | 15 of 1,362 or 1,363 on `clk`, 1 of 57 on `cfg_clk`; shift simulation passes | run `flow-8`, `make scan-sim` |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `make ci` |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors in `tb/README.rst`) | `make mutants` |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | `make coverage` |
 | testbench | 12 runs, BENCH PASS | 12 of 12 pass | `make bench` |
 | four-state reset | no control output unknown | passes | `make fourstate` |
@@ -67,7 +69,11 @@ Open items, each listed in `signoff/pending` where sign-off judges it:
   that drive them.
 - The clock trees miss the plan's insertion delay and skew
   (`runs/clock_tree.rst`).
-- The synthesized netlist has 186,630 cells against the bar of 150,000.
+- The synthesized netlist has 197,580 cells (buffers and ties aside)
+  against the bar of 150,000.
+- The clock tree, routing and their records (`flow-7`, `flow-8`) are on the
+  RTL before its logic-depth changes. The current RTL has been placed
+  (`flow-9`) but not yet taken through the tree.
 - The locked 130-cycle goal is the two-lane figure. The first synthesis
   chose one lane by the plan's rule (174,027 cells against 261,630), and
   one lane sustains 230 cycles per matrix, within the 281-cycle slot.
