@@ -48,7 +48,7 @@ ci:
 	$(PYTHON) tests/model/check_model.py
 	$(PYTHON) tests/model/check_cases.py
 	@echo "ci: sign-off lock, design, bench, mutants, coverage"
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/ci_signoff_bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/ci_signoff_bench
 	@echo "ci: four-state reset, and its forced x"
 	$(MAKE) fourstate fourstate-bad
 	@echo "ci: step loop"

@@ -42,7 +42,7 @@ run has finished detailed routing, so nothing below is signed off.
 | synthesized cells | 150,000 (1.5 x the planned ceiling) | 197,580 (buffers and ties aside) | `signoff --only size`, run `flow-9` |
 | starting utilization, aspect | 46%, width 1.25 x height | 46.1%, 289.6 x 231.7 um | run `flow-9`, `make check-floorplan` |
 | SLVT share | 35% of cells | 7.3% placed | run `flow-9`, `make check-floorplan` |
-| scan | 16 chains | 15 of 1,362 or 1,363 on `clk`, 1 of 57 on `cfg_clk`; shift simulation passes | run `flow-8`, `make scan-sim` |
+| scan | 16 chains | 15 of 1,362 or 1,363 on `clk`, 1 of 57 on `cfg_clk`; the shift simulation of the stitched netlist passes (23,143 bits) | run `flow-8`, `make scan-sim` |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors in `tb/README.rst`) | `make mutants` |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | `make coverage` |
 | testbench | 12 runs, BENCH PASS | 12 of 12 pass | `make bench` |
