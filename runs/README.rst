@@ -152,5 +152,18 @@ SRAM rests on the kit's typical-only SRAM views and is an estimate.
      - not run
      - ``rtl_depth.rst``
 
+   * - ``flow-10``
+     - ``03ebb78ce729``, as ``flow-9``
+     - scan chains and balanced clock trees
+     - not recorded
+     - 33,344
+     - 51%
+     - -129 after the tree's repair
+     - -0.45
+     - -126 after 17,664 hold buffers
+     - not reached
+     - not run
+     - ``clock_tree.rst``
+
 No run has finished detailed routing, so there is no DRC count. The grid's
 sizes are derived in ``power_grid.rst``.

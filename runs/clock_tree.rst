@@ -96,3 +96,29 @@ The worst hold misses in both runs are on the SRAMs' inputs, which the
 late SRAM clocks cause (``route_first.rst``). The next tree should clock
 the SRAMs from higher in the register tree and balance the gated groups
 with less added delay, or not at all.
+
+Balanced tree on the current RTL
+--------------------------------
+
+Run ``flow-10`` took the placement of ``flow-9`` (RTL ``03ebb78ce729``,
+setup WNS -3 ps placed) through the same stitch and tree stages. The gated
+groups spread further on this netlist, from 375.5 to 481.1 ps, and two
+rounds of 522 and 107 delay buffers left them 56 ps apart::
+
+   clock    corner  early_ps   mean_ps   late_ps   skew_ps
+   clk      slow      394.9     477.3     583.9     189.0
+   cfg_clk  slow      432.2     470.8     508.1      75.9
+
+Setup repair after this tree ended at -132 ps, and the worst paths are now
+the ``ce_`` inputs into the ingest's registers::
+
+   -129.13   slack (VIOLATED)   Startpoint: ce_tvalid (input port clocked by clk)
+                                Endpoint: u_ingest.slots_reserved[5]$_SDFF_PP0_
+
+The port budgets count from the mean arrival of all registers, which the
+delay buffers raise, while the ungated registers at the ports stay early,
+so every input path loses the difference. Hold repair added 17,664 buffers
+and stopped at -127 ps on the SRAM inputs. This run decided that the
+balancing by added delay goes: the next tree is to be built as the tool
+builds it, with the SRAM clocks taken from higher in the register tree and
+the port registers kept near the mean.

@@ -31,8 +31,8 @@ run has finished detailed routing, so nothing below is signed off.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | placed setup WNS | -44 ps or better (5% of 889 ps) | -2.9 ps, TNS -0.014 ns (-32 ps on the earlier RTL) | runs `flow-9` and `flow-6`, ideal clocks |
-| setup after the clock tree | 0 ps | WNS -64 ps, TNS -8.1 ns (-112 ps at global routing) | run `flow-8` |
-| hold, fast corner | 0 ps | -128 ps on SRAM inputs after 4,640 hold buffers | run `flow-8` |
+| setup after the clock tree | 0 ps | WNS -129 ps, TNS -0.45 ns on the current RTL (inputs into the ingest); -64 ps, -8.1 ns on the earlier RTL (-112 ps at global routing) | runs `flow-10`, `flow-8` |
+| hold, fast corner | 0 ps | -127 ps on SRAM inputs after 17,664 hold buffers (-128 ps after 4,640 on the earlier RTL) | runs `flow-10`, `flow-8` |
 | clock insertion, skew (slow) | 320 ps, 30 ps | 439 ps mean, 179 ps earliest to latest | run `flow-8`, `reports/cts_trees.rpt` |
 | `cfg_clk` to `clk` mean arrival | within 30 ps | +8 ps (10 delay buffers) | run `flow-8` |
 | global-route overflow, central network | 0 | 0 (0 in the whole core) | `make flow-check-overflow`, run `flow-8` |
@@ -64,16 +64,18 @@ Open items, each listed in `signoff/pending` where sign-off judges it:
 - Detailed routing of about 215,000 cells ran out of the machine's 47 GB
   in its first pass (`runs/route_first.rst`). Until a run fits, there is
   no GDS, DRC, LVS, power, IR or routed timing.
-- Setup misses by 64 ps after the clock tree, and hold by 128 ps on the
-  SRAM inputs, whose clock pins arrive about 110 ps after the registers
-  that drive them.
+- Setup misses after the clock tree, and hold by about 127 ps on the SRAM
+  inputs, whose clock pins arrive about 110 ps after the registers that
+  drive them.
 - The clock trees miss the plan's insertion delay and skew
   (`runs/clock_tree.rst`).
 - The synthesized netlist has 197,580 cells (buffers and ties aside)
   against the bar of 150,000.
-- The clock tree, routing and their records (`flow-7`, `flow-8`) are on the
-  RTL before its logic-depth changes. The current RTL has been placed
-  (`flow-9`) but not yet taken through the tree.
+- Global routing (`flow-8`) is on the RTL before its logic-depth changes.
+  The current RTL has been taken through the clock tree (`flow-10`), where
+  the balancing of the gated branches by added delay left the ingest's
+  input paths 129 ps short, so the next tree drops it
+  (`runs/clock_tree.rst`).
 - The locked 130-cycle goal is the two-lane figure. The first synthesis
   chose one lane by the plan's rule (174,027 cells against 261,630), and
   one lane sustains 230 cycles per matrix, within the 281-cycle slot.
