@@ -97,9 +97,12 @@ That run kept the router's guide updates (``-save_guide_updates``). A
 second run without them, which ``route.tcl`` now is, grew the same way
 (20,763 MB at 10%, 37,859 MB at 20%, eight threads) and was stopped before
 the kernel stopped it. The pass reported no violations at 10% or 20%.
-Whether the growth follows the thread count, the power grid's 6.25 million
-V1 shapes that the router loads (``V1 shape region query size =
-6251426``) or the size of the design was not settled in these runs.
+A third run on two threads took 30 minutes for pin access and reached the
+same memory at the same point (``Completing 10% with 0 violations``,
+``memory = 19519.15 (MB)``), so the growth does not follow the thread
+count. Whether it follows the power grid's 6.25 million V1 shapes that the
+router loads (``V1 shape region query size = 6251426``) or the size of the
+design was not settled in these runs.
 
 Not run
 -------
