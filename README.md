@@ -21,9 +21,10 @@ unnamed is light grey.
 ## Targets and results
 
 Figures come from the runs named in `runs/README.rst` and from the
-testbench. Run `flow-9` is on the current RTL (`03ebb78ce729`, SHA-256 of
-`rtl/*.v`); runs `flow-6` to `flow-8` are on the RTL before its logic-depth
-changes (`b990ab28fefc`), which kept every latency and result. Timing is at
+testbench. Runs `flow-9` and `flow-10` are on the current RTL
+(`03ebb78ce729`, SHA-256 of `rtl/*.v`); runs `flow-6` to `flow-8` are on the
+RTL before its logic-depth changes (`b990ab28fefc`), which kept every
+latency and result. Timing is at
 the slow corner with OCV and uncertainty. Every path through an SRAM rests
 on the kit's typical-only SRAM views, so those figures are estimates. No
 run has finished detailed routing, so nothing below is signed off.
@@ -62,8 +63,9 @@ The testbench, coverage, mutant and four-state checks pass.
 Open items, each listed in `signoff/pending` where sign-off judges it:
 
 - Detailed routing of about 215,000 cells ran out of the machine's 47 GB
-  in its first pass (`runs/route_first.rst`). Until a run fits, there is
-  no GDS, DRC, LVS, power, IR or routed timing.
+  in its first pass, on eight threads and on two alike
+  (`runs/route_first.rst`). Until a run fits, there is no GDS, DRC, LVS,
+  power, IR or routed timing.
 - Setup misses after the clock tree, and hold by about 127 ps on the SRAM
   inputs, whose clock pins arrive about 110 ps after the registers that
   drive them.
