@@ -11,8 +11,8 @@ from -32 ps to -3 ps, and the failing endpoints before repair from 2,008 to
 What changed
 ------------
 
-The synthesized netlist of ``flow-5`` (speed script, no wires, fanout
-buffered) showed where the depth was: 29 to 34 cells between registers in
+The synthesized netlist of ``flow-5``, timed by ``scripts/synth_timing.tcl``
+(no wires, high-fanout nets buffered), showed where the depth was: 29 to 34 cells between registers in
 the CORDIC stages of both the rotators and the angle unit, 27 to 29 behind
 the reduction's lane select, 32 in the convergence test and up to 15
 buffers on the result buffer's head pointer. The changes keep every
