@@ -41,7 +41,7 @@ FLOW_OPENROAD = FLOW_DIR=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) \
 FLOW_COMMON := flow/scripts/load.tcl $(FLOW_SDC)
 
 .PHONY: flow flow-synth flow-synth-hier flow-floorplan flow-pdn flow-scan \
-  flow-sources flow-place flow-cts flow-grt flow-route flow-final flow-gds flow-views flow-check-overflow flow-check-overflow-bad flow-check-final flow-check-clocks flow-regions flow-check flow-check-bad-pin flow-early flow-clean \
+  flow-sources flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-gds flow-views flow-check-overflow flow-check-overflow-bad flow-check-final flow-check-clocks flow-regions flow-check flow-check-bad-pin flow-early flow-clean \
   check-floorplan early FORCE
 
 flow: flow-check flow-regions flow-early
@@ -256,11 +256,20 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key $(FLOW_DIR)/grt.odb
 
 flow-route: $(FLOW_DIR)/route.odb
 
+# timing ECO on the routed database
+$(FLOW_DIR)/eco.key: $(FLOW_DIR)/route.key FORCE
+	@$(FLOW_STAMP) $@ $< flow/scripts/eco.tcl
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.key $(FLOW_DIR)/route.odb
+	$(call FLOW_OPENROAD,eco,$(FLOW_ROUTE_THREADS))
+
+flow-eco: $(FLOW_DIR)/eco.odb
+
 # final database, netlist, DEF, SPEF and reports
-$(FLOW_DIR)/final.key: $(FLOW_DIR)/route.key FORCE
+$(FLOW_DIR)/final.key: $(FLOW_DIR)/eco.key FORCE
 	@$(FLOW_STAMP) $@ $< flow/scripts/final.tcl
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key $(FLOW_DIR)/eco.odb
 	$(call FLOW_OPENROAD,final,$(FLOW_ROUTE_THREADS))
 
 flow-final: $(FLOW_DIR)/final.odb

@@ -122,3 +122,68 @@ and stopped at -127 ps on the SRAM inputs. This run decided that the
 balancing by added delay goes: the next tree is to be built as the tool
 builds it, with the SRAM clocks taken from higher in the register tree and
 the port registers kept near the mean.
+
+Tree as built, SRAMs on the nearest tree net
+--------------------------------------------
+
+Run ``flow-11`` took the placement of ``flow-9`` through ``cts.tcl`` with
+the balancing by added delay removed. The tree builder put the 175 clock
+gates on one tree and the 1,953 ungated registers on another, and balanced
+the two with 82 delay buffers of its own (``CTS-0036``).
+
+The SRAM clock pins took three attempts, all in this run's scripts. A twin
+beside the nearest ungated leaf buffer, as in ``flow-8``, and a twin beside
+the driver of the net that it taps both left the SRAMs 50 to 200 ps behind
+the registers' mean, and climbing up to three tree levels gained less than
+20 ps::
+
+   round 2: clkbuf_sram_3 at 611.8 ps, mean 410.8 ps, tap clknet_2_2_1_clk_regs
+
+The delay is in the wire, not in the tree level: the SRAMs lie 40 to 70 um
+from the nearest ungated leaf buffer, and one wire of that length into a
+25 fF pin costs 45 to 170 ps. The twin now sits beside the SRAM pin and
+taps the ungated tree net that passes nearest, which may be a net to the
+clock gates or a trunk. Every SRAM clock then arrived no later than 11 ps
+after the registers' mean, and up to 175 ps before it::
+
+   round 3: clkbuf_sram_0 at 422.8 ps, mean 412.2 ps, tap clknet_2_1_1_clk_regs
+   round 3: clkbuf_sram_7 at 236.5 ps, mean 412.2 ps, tap delaynet_56_clk
+
+An early SRAM clock costs setup on the SRAM inputs, whose paths from their
+registers are one or two cells long, and gives the read paths more time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``flow-10`` (balanced)
+     - ``flow-11`` (as built)
+   * - ``clk`` slow: earliest, mean, latest (ps)
+     - 394.9, 477.3, 583.9
+     - 240.6, 412.2, 517.0
+   * - ``cfg_clk`` mean, slow (ps)
+     - 470.8
+     - 421.0 (9 delay buffers)
+   * - setup WNS, TNS after repair (slow)
+     - -132 ps, not kept
+     - -50.7 ps, -0.13 ns
+   * - hold endpoints failing before repair
+     - not kept
+     - 12,086
+   * - hold buffers, hold WNS after repair (fast)
+     - 17,664, -127 ps on SRAM inputs
+     - 13,577, -115 ps on scan inputs
+
+Without the added delay, the mean arrival falls by 65 ps, and the ingest's
+input paths improve from -129 to -51 ps but still lead the setup misses
+(``ce_tvalid`` to ``u_ingest.ready_q``, through 11 cells). Hold now fails on shift paths between
+registers of different clock gates: a gated register at 217 ps drives the
+scan input of an ungated one at 344 ps (fast corner), and the hold repair
+stopped with ``RSZ-0064``. The skew is spread inside both trees: the
+ungated registers average 431 ps and the gated ones 410 ps at the slow
+corner, so taking three of the tree builder's delay buffers out of the
+ungated branch (tried on this run's tree) moved hold only from -137 to
+-120 ps. A second hold repair on the repaired tree, also tried, reached
+-83 ps after 4,300 more buffers and was still adding them at about ten a
+pass. Neither change is in ``cts.tcl``; hold is repaired once more on the
+routed parasitics (``eco.tcl``).

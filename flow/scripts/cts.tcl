@@ -61,34 +61,39 @@ proc clock_head {net} {
   error "no head for clock net [$net getName]"
 }
 
-# leaf nets of the register tree
-# A leaf net is driven by a tree buffer and reaches register clock pins.
-set leaves {}
+# ungated tree nets
+# Every net that a tree buffer drives under the clock port's own branch can
+# take an SRAM: the leaves to the registers, the nets to the clock gates and
+# the trunks. Each sink of such a net is a point where the net's wire lies.
+set tree_points {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} continue
-  set output [$inst findITerm Y]
-  set net [$output getNet]
+  if {![regexp {^(clkbuf|delaybuf)} [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL"} continue
-  set sinks 0
+  set head [clock_head $net]
   foreach iterm [$net getITerms] {
-    set master_name [[[$iterm getInst] getMaster] getName]
-    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} $master_name]} {
-      incr sinks
-    }
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend tree_points [list $net $head $x $y]
   }
-  if {$sinks == 0} continue
-  lassign [$inst getLocation] x y
-  lappend leaves [list $net [clock_head $net] $x $y]
 }
-puts "[llength $leaves] leaf nets on the register trees"
+puts "[llength $tree_points] sinks on the ungated tree nets"
 
 # SRAMs onto the register tree
-# Each SRAM clock pin gets a buffer of its own beside the nearest leaf
-# buffer under the net that the pin was taken from, driven by that leaf
-# buffer's input, so that the SRAM is clocked with the leaf's registers.
-# The SRAMs lie up to 75 um from the nearest ungated leaf, so the twin is
-# a strong buffer that drives the long wire with a sharp edge. Hanging the
-# pin on the leaf net itself would load a small leaf buffer with 25 fF.
+# Each SRAM clock pin gets a strong buffer of its own beside the pin, driven
+# from the ungated tree net that passes nearest. The SRAM clock pin alone is
+# about 25 fF, which a tree net could not carry over a long wire.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set twin_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set twins {}
 set twin_index 0
 foreach item $macro_clock_pins {
   lassign $item iterm root
@@ -98,9 +103,9 @@ foreach item $macro_clock_pins {
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net leaf_root x y
-    if {$leaf_root ne $root} continue
+  foreach point $tree_points {
+    lassign $point net head x y
+    if {$head ne $root} continue
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
@@ -108,38 +113,55 @@ foreach item $macro_clock_pins {
     }
   }
   if {$best eq ""} {
-    error "no leaf net under $root for [$inst getName]"
+    error "no tree net under $root for [$inst getName]"
   }
-  foreach term [$best getITerms] {
-    if {[$term isOutputSignal]} {
-      set leaf_buffer [$term getInst]
-    }
-  }
-  set twin [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] clkbuf_sram_$twin_index]
+  set twin [odb::dbInst_create $block $twin_master clkbuf_sram_$twin_index]
   set twin_net [odb::dbNet_create $block clknet_sram_$twin_index]
   $twin_net setSigType CLOCK
-  [$twin findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$twin findITerm A] connect $best
   [$twin findITerm Y] connect $twin_net
   $iterm connect $twin_net
-  lassign [$leaf_buffer getLocation] leaf_x leaf_y
-  $twin setLocation $leaf_x $leaf_y
+  set twin_x [expr {[$box xMin] - 2 * $dbu}]
+  if {[$inst getOrient] eq "MY"} {
+    set twin_x [expr {[$box xMax] + 2 * $dbu}]
+  }
+  $twin setLocation $twin_x $pin_y
   $twin setPlacementStatus PLACED
+  lappend twins [list $twin $iterm]
   incr twin_index
-  puts [format "%s %s on a twin of %s, %.1f um away" [$inst getName] [[$iterm getMTerm] getName] \
-    [$leaf_buffer getName] [expr {double($best_distance) / $dbu}]]
+  puts [format "%s %s on a twin on %s, %.1f um away" [$inst getName] [[$iterm getMTerm] getName] \
+    [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 global_connect
-
-# legal placement of the tree buffers
 detailed_placement
 estimate_parasitics -placement
 
-# constraints with the tree built
-# The port budgets now count from the registers' mean clock arrival.
+# SRAM clock arrival
+# A twin that arrives more than 15 ps after the registers' mean takes its
+# input one tree level higher, at most three times, so that the SRAM
+# inputs keep their hold margin without hold buffers.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+for {set round 0} {$round < 4} {incr round} {
+  set target [mean_clock_arrival clk slow]
+  set moved 0
+  foreach item $twins {
+    lassign $item twin iterm
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set arrival [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow] * 1e12}]
+    set tap [[$twin findITerm A] getNet]
+    puts [format "round %d: %s at %.1f ps, mean %.1f ps, tap %s" $round [$twin getName] $arrival $target [$tap getName]]
+    if {$round == 3 || $arrival - $target <= 15.0} continue
+    set driver [net_driver $tap]
+    if {$driver eq "NULL" || ![regexp {^(clkbuf|delaybuf)} [$driver getName]]} continue
+    [$twin findITerm A] disconnect
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    incr moved
+  }
+  if {$moved == 0} break
+  estimate_parasitics -placement
+}
 
 # Give the earliest and latest clock arrival of a clock at a corner, in ps,
 # from the timer's latency report.
@@ -156,101 +178,6 @@ proc tree_latency {clock_name scene} {
     }
   }
   error "no latency line for $clock_name at $scene:\n$text"
-}
-
-# gated branches
-# The tree builder balances the branches behind clock gates only coarsely:
-# the registers behind one gate arrive within a few ps of each other, but
-# the gates' groups spread over about 70 ps. Each group that arrives early
-# gets delay buffers in front of its gate, in two rounds, until its mean
-# arrival meets the latest group's.
-
-# Give the mean slow-corner arrival (ps) of the registers behind each head
-# net of a clock, as a dict of head net to {mean count}. The SDC's own
-# clock-arrival library gives each register's arrival.
-proc group_arrivals {clock_name} {
-  set block [ord::get_db_block]
-  set sums {}
-  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-  dict for {pin corners} [dict get $latencies $clock_name] {
-    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-    if {$net eq "NULL"} {
-      error "no database net for [get_full_name $pin]"
-    }
-    set head [$block findNet [clock_head $net]]
-    set arrival [expr {[dict get $corners slow] * 1e12}]
-    if {[dict exists $sums $head]} {
-      set arrival [expr {$arrival + [dict get $sums $head]}]
-    }
-    dict set sums $head $arrival
-    dict incr counts $head
-  }
-  set result {}
-  dict for {head sum} $sums {
-    dict set result $head [list [expr {$sum / [dict get $counts $head]}] [dict get $counts $head]]
-  }
-  return $result
-}
-
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set balance_index 0
-set buffer_delay 22.0
-set groups [group_arrivals clk]
-for {set round 0} {$round < 2} {incr round} {
-  set target 0.0
-  set low 1e9
-  dict for {head item} $groups {
-    set target [expr {max($target, [lindex $item 0])}]
-    set low [expr {min($low, [lindex $item 0])}]
-  }
-  puts [format "round %d: %d groups from %.1f to %.1f ps" $round [dict size $groups] $low $target]
-  set added 0
-  set changed {}
-  dict for {head item} $groups {
-    lassign $item mean count
-    set count_needed [expr {int(round(($target - $mean) / $buffer_delay))}]
-    if {$count_needed < 1} continue
-    set gate NULL
-    foreach iterm [$head getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set gate [$iterm getInst]
-      }
-    }
-    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} continue
-    set clock_pin [$gate findITerm CLK]
-    lassign [$gate getLocation] x y
-    for {set index 0} {$index < $count_needed} {incr index} {
-      set upstream [$clock_pin getNet]
-      set buffer [odb::dbInst_create $block $buffer_master clkbuf_balance_$balance_index]
-      set net [odb::dbNet_create $block clknet_balance_$balance_index]
-      $net setSigType CLOCK
-      $clock_pin disconnect
-      [$buffer findITerm A] connect $upstream
-      [$buffer findITerm Y] connect $net
-      $clock_pin connect $net
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      incr balance_index
-      incr added
-    }
-    dict set changed $head [list $mean $count_needed]
-  }
-  puts "round $round: $added delay buffers in front of [dict size $changed] clock gates"
-  if {$added == 0} break
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
-  set new_groups [group_arrivals clk]
-  set moved 0.0
-  set buffers 0
-  dict for {head item} $changed {
-    lassign $item mean count_needed
-    set moved [expr {$moved + [lindex [dict get $new_groups $head] 0] - $mean}]
-    incr buffers $count_needed
-  }
-  set buffer_delay [expr {max(8.0, $moved / $buffers)}]
-  puts [format "round %d: %.1f ps a delay buffer" $round $buffer_delay]
-  set groups $new_groups
 }
 
 # insertion delay of cfg_clk

@@ -1,0 +1,92 @@
+# Quoll-SVD timing ECO on the routed database
+
+source flow/scripts/load.tcl
+load_stage route
+
+set block [ord::get_db_block]
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
+
+# parasitics of the routed wires
+# The kit has one set of extraction rules, so both corners read the same
+# parasitics, each by name.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $flow_dir/route.spef
+read_spef -corner slow $flow_dir/route.spef
+read_spef -corner fast $flow_dir/route.spef
+
+puts "before the ECO"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay min -scenes fast -group_path_count 5 > $report_dir/eco_hold_before.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 > $report_dir/eco_setup_before.rpt
+
+# cells before the repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# repair
+# Fillers come out first, so that new and resized cells find room. Hold is
+# repaired first with the margin of the tree stage, then setup, which keeps
+# the hold repair's buffers.
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin 10
+repair_timing -setup -repair_tns 100 -max_passes 10
+detailed_placement
+
+# wires of every cell that was added, resized or moved
+set changed_nets {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set changed_nets [$net getName] $net
+  }
+}
+set removed_cells 0
+dict for {name item} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed_cells
+  }
+}
+puts "ECO: $changed_cells cells added, resized or moved, $removed_cells removed, [dict size $changed_nets] nets to reroute"
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+
+# reroute
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route \
+  -output_drc $report_dir/eco_drc.rpt \
+  -verbose 1
+if {![design_is_routed]} {
+  error "nets are left unrouted after the ECO"
+}
+
+# filler
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+save_stage eco
+file delete $flow_dir/route.spef
