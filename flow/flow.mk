@@ -3,10 +3,12 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR := build/flow
 # Thread counts are fixed, because a stage repeats exactly only at the
-# same count. The stages up to placement run on four threads and the
-# routing stages on eight.
+# same count. The stages up to placement run on four threads, the tree,
+# global routing and final stages on eight, and detailed routing, which
+# runs alone, on twelve.
 FLOW_THREADS := 4
 FLOW_ROUTE_THREADS := 8
+FLOW_DETAIL_ROUTE_THREADS := 12
 FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
 FLOW_SDC := flow/constraints/quoll_svd_func.sdc
 FLOW_SHIFT_SDC := flow/constraints/quoll_svd_scan_shift.sdc
@@ -251,25 +253,37 @@ flow-grt: $(FLOW_DIR)/grt.odb
 $(FLOW_DIR)/route.key: $(FLOW_DIR)/grt.key FORCE
 	@$(FLOW_STAMP) $@ $< flow/scripts/route.tcl
 
+# The router holds about 47 GB and pushes up to 20 GB more to swap.
+FLOW_ROUTE_MEMORY_GB := 80
+FLOW_CHECK_MEMORY = @total=$$(awk '/^(MemTotal|SwapTotal):/ {sum += $$2} END {print int(sum / 1048576)}' /proc/meminfo); \
+  if [ $$total -lt $(FLOW_ROUTE_MEMORY_GB) ]; then \
+    echo "error: detailed routing needs $(FLOW_ROUTE_MEMORY_GB) GB of memory and swap, this machine has $$total GB (see README.md)"; \
+    exit 1; \
+  fi
+
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key $(FLOW_DIR)/grt.odb
-	$(call FLOW_OPENROAD,route,$(FLOW_ROUTE_THREADS))
+	$(FLOW_CHECK_MEMORY)
+	$(call FLOW_OPENROAD,route,$(FLOW_DETAIL_ROUTE_THREADS))
 
 flow-route: $(FLOW_DIR)/route.odb
 
 # timing ECO on the routed database
+# Not yet part of the chain to the final database: its detailed routing
+# costs as much as the first route at this size.
 $(FLOW_DIR)/eco.key: $(FLOW_DIR)/route.key FORCE
 	@$(FLOW_STAMP) $@ $< flow/scripts/eco.tcl
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.key $(FLOW_DIR)/route.odb
-	$(call FLOW_OPENROAD,eco,$(FLOW_ROUTE_THREADS))
+	$(FLOW_CHECK_MEMORY)
+	$(call FLOW_OPENROAD,eco,$(FLOW_DETAIL_ROUTE_THREADS))
 
 flow-eco: $(FLOW_DIR)/eco.odb
 
 # final database, netlist, DEF, SPEF and reports
-$(FLOW_DIR)/final.key: $(FLOW_DIR)/eco.key FORCE
+$(FLOW_DIR)/final.key: $(FLOW_DIR)/route.key FORCE
 	@$(FLOW_STAMP) $@ $< flow/scripts/final.tcl
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key $(FLOW_DIR)/eco.odb
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key $(FLOW_DIR)/route.odb
 	$(call FLOW_OPENROAD,final,$(FLOW_ROUTE_THREADS))
 
 flow-final: $(FLOW_DIR)/final.odb

@@ -164,6 +164,32 @@ SRAM rests on the kit's typical-only SRAM views and is an estimate.
      - not reached
      - not run
      - ``clock_tree.rst``
+   * - ``flow-11``
+     - ``03ebb78ce729``, placement of ``flow-9``
+     - clock trees as built, global routing, detailed routing to no
+       violations; lost at the filler (``DPL-0050``) before it saved
+     - 222,882 at global routing
+     - 32,994
+     - 50%
+     - -50.7 after the tree's repair, -57.3 on global-route parasitics
+     - -0.13, then -4.30
+     - -115 after 13,577 hold buffers, -103 at global routing
+     - 0
+     - 0 in the router, not signed off
+     - ``clock_tree.rst``, ``route_first.rst``
+   * - ``flow-12``
+     - ``03ebb78ce729``, global route of ``flow-11``
+     - detailed routing on twelve threads, stopped when its machine was
+       shut down; its build folder was lost with the machine
+     - as ``flow-11``
+     - as ``flow-11``
+     - 50%
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - ``route_first.rst``
 
-No run has finished detailed routing, so there is no DRC count. The grid's
-sizes are derived in ``power_grid.rst``.
+No run has a signed-off DRC count yet. The grid's sizes are derived in
+``power_grid.rst``.

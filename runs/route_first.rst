@@ -109,3 +109,77 @@ Not run
 
 Detailed routing to the end, fill, extraction, GDS, the hand-off views and
 the sign-off of the routed design.
+
+Memory of the first pass
+------------------------
+
+The router's progress lines print the violations counted when the running
+batch of routing windows started, and they read 0 up to 20% and 8,053 at
+30% (run ``flow-11``)::
+
+   Completing 20% with 0 violations.
+   elapsed time = 00:05:18, memory = 39243.82 (MB).
+   Completing 30% with 8053 violations.
+   elapsed time = 00:07:53, memory = 45620.62 (MB).
+
+So the first batch covers about a quarter of the die, and the memory grows
+only while it is open: every window of the batch keeps its results until
+the whole batch is written back. Past 30% the resident memory stays at 46
+to 47 GB. The batch follows the die's area in routing windows, not the
+thread count, which is why two threads grew as fast as eight.
+
+Two changes were tried on the ``flow-8`` database. Preloading jemalloc in
+place of the C library's allocator changed nothing (19,880 MB at 10%, as
+before). A swap file of 40 GB on the machine let the run through: the
+kernel moved up to 20 GB of the router's pages out, and the first pass of
+``flow-8`` reached 80% (47,236 MB resident) before it was stopped to free
+the machine for ``flow-11``. Detailed routing at this size therefore needs
+the swap file (``README.md``).
+
+First complete detailed route
+-----------------------------
+
+Run ``flow-11`` (RTL ``03ebb78ce729``) took the global route of its own
+tree through ``route.tcl`` on eight threads with the swap file in place.
+The router converged to no violations in eight passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Time
+   * - 0
+     - 41,632
+     - 46.5 min (5 h 23 min of CPU), peak 47,793 MB resident
+   * - 1
+     - 4,396
+     - about 65 min
+   * - 2
+     - 2,379
+     - about 30 min
+   * - 3
+     - 57
+     - a few minutes
+   * - 4 to 6 (guide tiles)
+     - 15 after pass 6
+     - a few minutes
+   * - 7 (stubborn tiles)
+     - 0
+     - a few minutes
+
+Pass 0 left mostly M2 end-of-line keep-out (14,070) and M2 and M3 short,
+spacing and recheck markers. The routed database was then lost: the
+filler step stopped the stage before it saved anything::
+
+   [ERROR DPL-0050] No fillers found for SLVTN.
+   Error: route.tcl, 27 DPL-0050
+
+The SLVT cells carry an implant of their own, and the filler list held
+only LVT cells. A trial on the global-route database placed 307,936
+fillers once the SLVT fillers and decaps were added to the list.
+``route.tcl`` now lists both, and saves the routed wires
+(``build/flow/route_unfilled.odb``) before its checks and the filler.
+
+The pass times are read from this run's progress lines. Its log was
+overwritten by the rerun that followed, so the table is all that is kept.

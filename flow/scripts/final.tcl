@@ -1,16 +1,7 @@
 # Quoll-SVD final views and reports
 
 source flow/scripts/load.tcl
-load_stage eco
-
-# constraints with the tree built
-# load_stage reads the ECO's database with ideal clocks, so the SDC is read
-# again once the clocks are marked as built.
-set ::clock_tree_built 1
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+load_stage route
 
 set report_dir $flow_dir/reports
 file mkdir $report_dir

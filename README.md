@@ -108,6 +108,12 @@ is required.
 | `make early` | `signoff run --early` on the placed database |
 | `make signoff` | builds to GDS and the views, runs the project's own checks of the routed partition and then the whole `signoff run` |
 
+Detailed routing holds about 47 GB resident and pushes up to 20 GB more
+out to swap, so on a machine with 48 GB give it a swap file first (as root):
+
+    fallocate -l 40G /var/cache/swapfile && chmod 600 /var/cache/swapfile
+    mkswap /var/cache/swapfile && swapon /var/cache/swapfile
+
 Each flow stage saves a database in `build/flow` and is redone only when
 the content of its inputs changes. `.ci/run` installs what is missing and
 runs `make ci`.
