@@ -176,8 +176,8 @@ registers are one or two cells long, and gives the read paths more time.
 
 Without the added delay, the mean arrival falls by 65 ps, and the ingest's
 input paths improve from -129 to -51 ps but still lead the setup misses
-(``ce_tvalid`` to ``u_ingest.ready_q``, through 11 cells). Hold now fails on shift paths between
-registers of different clock gates: a gated register at 217 ps drives the
+(``ce_tvalid`` to ``u_ingest.ready_q``, through 11 cells). Hold now fails
+on shift paths between registers of different clock gates: a gated register at 217 ps drives the
 scan input of an ungated one at 344 ps (fast corner), and the hold repair
 stopped with ``RSZ-0064``. The skew is spread inside both trees: the
 ungated registers average 431 ps and the gated ones 410 ps at the slow

@@ -21,27 +21,29 @@ unnamed is light grey.
 ## Targets and results
 
 Figures come from the runs named in `runs/README.rst` and from the
-testbench. Runs `flow-9` and `flow-10` are on the current RTL
-(`03ebb78ce729`, SHA-256 of `rtl/*.v`); runs `flow-6` to `flow-8` are on the
-RTL before its logic-depth changes (`b990ab28fefc`), which kept every
-latency and result. Timing is at
-the slow corner with OCV and uncertainty. Every path through an SRAM rests
-on the kit's typical-only SRAM views, so those figures are estimates. No
-run has finished detailed routing, so nothing below is signed off.
+testbench. Runs `flow-9` to `flow-11` are on the current RTL
+(`03ebb78ce729`, SHA-256 of `rtl/*.v`). Timing is at the slow corner with
+OCV and uncertainty, hold at the fast corner. Every path through an SRAM
+rests on the kit's typical-only SRAM views, so those figures are
+estimates. The partition is one level, so its timing is the flat timing.
+No routed database has been kept yet, so nothing below is signed off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| placed setup WNS | -44 ps or better (5% of 889 ps) | -2.9 ps, TNS -0.014 ns (-32 ps on the earlier RTL) | runs `flow-9` and `flow-6`, ideal clocks |
-| setup after the clock tree | 0 ps | WNS -129 ps, TNS -0.45 ns on the current RTL (inputs into the ingest); -64 ps, -8.1 ns on the earlier RTL (-112 ps at global routing) | runs `flow-10`, `flow-8` |
-| hold, fast corner | 0 ps | -127 ps on SRAM inputs after 17,664 hold buffers (-128 ps after 4,640 on the earlier RTL) | runs `flow-10`, `flow-8` |
-| clock insertion, skew (slow) | 320 ps, 30 ps | 439 ps mean, 179 ps earliest to latest | run `flow-8`, `reports/cts_trees.rpt` |
-| `cfg_clk` to `clk` mean arrival | within 30 ps | +8 ps (10 delay buffers) | run `flow-8` |
-| global-route overflow, central network | 0 | 0 (0 in the whole core) | `make flow-check-overflow`, run `flow-8` |
+| placed setup WNS | -44 ps or better (5% of 889 ps) | -2.9 ps, TNS -0.014 ns | run `flow-9`, ideal clocks |
+| setup after the clock tree | 0 ps | WNS -50.7 ps, TNS -0.13 ns (`ce_tvalid` into the ingest) | run `flow-11`, `reports/cts_setup.rpt` |
+| setup at global routing | 0 ps | WNS -57.3 ps, TNS -4.30 ns (loader and pair-engine phase stages) | run `flow-11` |
+| hold, fast corner | 0 ps | -115 ps after 13,577 hold buffers, -103 ps at global routing (scan inputs of ungated registers) | run `flow-11` |
+| clock insertion, skew (slow) | 320 ps, 30 ps | 412 ps mean, 276 ps earliest to latest | run `flow-11`, `reports/cts_trees.rpt` |
+| `cfg_clk` to `clk` mean arrival | within 30 ps | +8.8 ps (9 delay buffers) | run `flow-11` |
+| global-route overflow, central network | 0 | 0 (0 in the whole core) | `make flow-check-overflow`, run `flow-11` |
+| detailed-route violations | 0 | 0 after eight passes, but the database was lost at the filler | run `flow-11`, `runs/route_first.rst` |
 | cycles per matrix, sustained | 130 (locked, stated for two lanes) | 230 at `LANES = 1` | bench run `workload` |
 | matrices per 0.5 ms slot | 281 cycles per matrix | 230 | bench run `workload` |
 | step loop | 66 cycles | 55 | `scripts/step_loop.sh` |
 | synthesized cells | 150,000 (1.5 x the planned ceiling) | 197,580 (buffers and ties aside) | `signoff --only size`, run `flow-9` |
 | starting utilization, aspect | 46%, width 1.25 x height | 46.1%, 289.6 x 231.7 um | run `flow-9`, `make check-floorplan` |
+| utilization at global routing | | 50% (32,994 um2 of standard cells, 222,882 cells) | run `flow-11` |
 | SLVT share | 35% of cells | 7.3% placed | run `flow-9`, `make check-floorplan` |
 | scan | 16 chains | 15 of 1,362 or 1,363 on `clk`, 1 of 57 on `cfg_clk`; the shift simulation of the stitched netlist passes (23,143 bits) | run `flow-8`, `make scan-sim` |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors in `tb/README.rst`) | `make mutants` |
@@ -49,7 +51,7 @@ run has finished detailed routing, so nothing below is signed off.
 | testbench | 12 runs, BENCH PASS | 12 of 12 pass | `make bench` |
 | four-state reset | no control output unknown | passes | `make fourstate` |
 | static IR drop | 1.0% per rail | not run (hand estimate 0.27%) | `runs/power_grid.rst` |
-| DRC, LVS, power | clean | not run: detailed routing ran out of memory | `runs/route_first.rst` |
+| DRC, LVS, power | clean | not run: no routed database kept | `runs/route_first.rst` |
 | sign-off | SIGNOFF PASS | not run past `--only` and `--early` | |
 
 ## Status
@@ -57,27 +59,25 @@ run has finished detailed routing, so nothing below is signed off.
 The partition is not signed off and no GDS has been made. The
 specification, the bit-exact model with its double-precision check, the
 full RTL at one lane, the testbench, the constraints of both modes and the
-flow through scan stitching, clock trees and global routing are in place.
-The testbench, coverage, mutant and four-state checks pass.
+flow through scan stitching, clock trees, global and detailed routing are
+in place. The testbench, coverage, mutant and four-state checks pass.
 
 Open items, each listed in `signoff/pending` where sign-off judges it:
 
-- Detailed routing of about 215,000 cells ran out of the machine's 47 GB
-  in its first pass, on eight threads and on two alike
-  (`runs/route_first.rst`). Until a run fits, there is no GDS, DRC, LVS,
-  power, IR or routed timing.
-- Setup misses after the clock tree, and hold by about 127 ps on the SRAM
-  inputs, whose clock pins arrive about 110 ps after the registers that
-  drive them.
+- Detailed routing of about 223,000 cells converged to no violations in
+  eight passes with a swap file (run `flow-11`), but the filler step then
+  stopped the stage before it saved the database: its list lacked SLVT
+  fillers. The list is fixed and the stage now saves the routed wires
+  before the filler (`runs/route_first.rst`).
+- Setup misses by about 57 ps at global routing, and hold by about 115 ps
+  on scan inputs between registers of different clock gates, after the
+  tree's repair.
 - The clock trees miss the plan's insertion delay and skew
   (`runs/clock_tree.rst`).
 - The synthesized netlist has 197,580 cells (buffers and ties aside)
   against the bar of 150,000.
-- Global routing (`flow-8`) is on the RTL before its logic-depth changes.
-  The current RTL has been taken through the clock tree (`flow-10`), where
-  the balancing of the gated branches by added delay left the ingest's
-  input paths 129 ps short, so the next tree drops it
-  (`runs/clock_tree.rst`).
+- The ECO stage on the routed database (`flow/scripts/eco.tcl`,
+  `make flow-eco`) is written and has not run.
 - The locked 130-cycle goal is the two-lane figure. The first synthesis
   chose one lane by the plan's rule (174,027 cells against 261,630), and
   one lane sustains 230 cycles per matrix, within the 281-cycle slot.
