@@ -187,3 +187,26 @@ ungated branch (tried on this run's tree) moved hold only from -137 to
 -83 ps after 4,300 more buffers and was still adding them at about ten a
 pass. Neither change is in ``cts.tcl``; hold is repaired once more on the
 routed parasitics (``eco.tcl``).
+
+Hold repair with the delay cells
+--------------------------------
+
+The platform's don't-use pattern ``*xp*_ASAP7*`` bars the weak drive
+sizes, and with them the four delay cells ``HB1xp67`` to ``HB4xp67``. Run
+``flow-13`` (below) rebuilt ``flow-11`` from an empty build folder and gave
+the same tree and figures. On its saved tree (``build/flow/cts_tree.odb``),
+with the stage's own setup repair and hold margin and the four delay cells
+freed, one hold repair inserted 4,005 buffers and left -77.1 ps (TNS
+-7.67 ns); three more calls left one endpoint at -22.6 ps
+(``u_angle_unit.b_norm[4][9]`` scan input), with setup at -51.5 ps and
+TNS -0.31 ns. The stage as committed, with ``BUFx2`` alone, inserts 13,577
+and leaves -115 ps. One delay cell on a shift path gives 35.7 ps at the
+fast corner against 11.9 ps for ``BUFx2``::
+
+   29.30  246.80 v u_ingest.beat_data[57]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+   35.69  282.49 v hold1322/Y (HB4xp67_ASAP7_75t_L)
+
+The trial ran in a scratch session beside the detailed route of
+``flow-13``. ``eco.tcl`` frees the delay cells and repeats the hold repair
+until it stops gaining; ``cts.tcl`` is unchanged, so that ``flow-13`` stays
+reproducible from the committed scripts.

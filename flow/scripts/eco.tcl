@@ -8,6 +8,11 @@ set report_dir $flow_dir/reports
 file mkdir $report_dir
 
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
+# The platform's *xp* pattern also bars the four delay cells, which give
+# three to four times a BUFx2's delay in the same width. On the tree of run
+# flow-13 one hold repair with them took 4,005 buffers to -77 ps, where
+# BUFx2 alone took 13,577 to -115 ps (runs/clock_tree.rst).
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
 # parasitics of the routed wires
 # The kit has one set of extraction rules, so both corners read the same
@@ -38,7 +43,17 @@ foreach inst [$block getInsts] {
 # the hold repair's buffers.
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin 10
+# One call of the hold repair leaves endpoints that a second call mends
+# (-77 to -23 ps on the tree of flow-13), so it is called until the worst
+# hold slack stops improving, at most four times.
+set hold_slack [worst_slack -min]
+for {set call 1} {$call <= 4 && $hold_slack < 0} {incr call} {
+  repair_timing -hold -hold_margin 10
+  set previous $hold_slack
+  set hold_slack [worst_slack -min]
+  puts [format "ECO hold repair %d: worst hold slack %.2f" $call $hold_slack]
+  if {$hold_slack <= $previous} break
+}
 repair_timing -setup -repair_tns 100 -max_passes 10
 detailed_placement
 
@@ -74,10 +89,39 @@ dict for {name net} $changed_nets {
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 
 # reroute
+# The router can stop on a pin next to a moved cell that it finds without
+# access (DRT-1231), on a net that the ECO did not touch. That net's wires
+# are then removed too and the route is run again, at most five times.
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route \
-  -output_drc $report_dir/eco_drc.rpt \
-  -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} break
+  # The error's message is its code alone; the pin is named in the log.
+  set pin_name ""
+  if {[string match *DRT-1231* $message] && [file exists $flow_dir/logs/eco.log]} {
+    set log [open $flow_dir/logs/eco.log]
+    foreach line [split [read $log] "\n"] {
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
+    }
+    close $log
+  }
+  if {$attempt >= 5 || $pin_name eq ""} {
+    error "ECO detailed route: $message"
+  }
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  set iterm NULL
+  if {$inst ne "NULL"} {
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "ECO detailed route: $message, and pin $pin_name has no net"
+  }
+  set net [$iterm getNet]
+  puts "ECO: [$net getName] loses its wires after: $message"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 if {![design_is_routed]} {
   error "nets are left unrouted after the ECO"
 }
