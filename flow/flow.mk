@@ -33,6 +33,7 @@ FLOW_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   $(2)
 FLOW_ORFS_RESULTS = $(FLOW_DIR)/orfs/results/asap7/quoll_svd/$(1)
 FLOW_ORFS_REPORTS = $(FLOW_DIR)/orfs/reports/asap7/quoll_svd/$(1)
+FLOW_ORFS_LOGS = $(FLOW_DIR)/orfs/logs/asap7/quoll_svd/$(1)
 
 FLOW_OPENROAD = FLOW_DIR=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) \
   FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) \
@@ -293,7 +294,7 @@ flow-final: $(FLOW_DIR)/final.odb
 # SRAM models have no layout, so their cells stay empty.
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	rm -rf $(call FLOW_ORFS_RESULTS,final)
-	mkdir -p $(call FLOW_ORFS_RESULTS,final)
+	mkdir -p $(call FLOW_ORFS_RESULTS,final) $(call FLOW_ORFS_LOGS,final)
 	cp $(FLOW_DIR)/final.def $(call FLOW_ORFS_RESULTS,final)/6_final.def
 	$(call FLOW_ORFS,final,GDS_ALLOW_EMPTY=fake.* do-gds)
 	cp $(call FLOW_ORFS_RESULTS,final)/6_final.gds $@

@@ -183,3 +183,58 @@ fillers once the SLVT fillers and decaps were added to the list.
 
 The pass times are read from this run's progress lines. Its log was
 overwritten by the rerun that followed, so the table is all that is kept.
+
+Run flow-13: the first saved route
+----------------------------------
+
+Run ``flow-13`` rebuilt the partition from an empty build folder on a new
+machine (``make flow-grt``, then ``make flow-route``), on the RTL of
+``flow-11`` (``03ebb78ce729``). Every stage up to global routing gave the
+figures of ``flow-11`` again: 204,320 synthesized cells, placed WNS
+-2.93 ps, the same SRAM clock taps, 13,577 hold buffers, and on
+global-route parasitics WNS -57.27 ps, TNS -4.30 ns and hold -103.39 ps.
+Synthesis to the global-route database took 54 minutes (synthesis 7,
+placement 8, stitching 3, trees and their repair 18, global routing 14).
+
+The detailed route ran on twelve threads with the 40 GB swap file, and its
+passes left the same counts as in ``flow-11``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Violations after it
+     - Elapsed (CPU)
+   * - pin access
+     -
+     - 6 min 15 s (1 h 14 min)
+   * - pass 0
+     - 41,632
+     - 39 min 50 s (5 h 55 min), peak 47,275 MB resident
+   * - pass 1
+     - 4,396
+     - 64 min 50 s (8 h 22 min)
+   * - pass 2
+     - 2,379
+     - 20 min 31 s
+   * - pass 3
+     - 57
+     - 9 min 14 s
+   * - passes 4 to 6 (guide tiles)
+     - 17, 15, 15
+     - under a minute each
+   * - pass 7 (stubborn tiles)
+     - 0
+     - 1 min 13 s
+
+::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 19:19:28, elapsed time = 02:16:38, memory = 38180.22 (MB), peak = 47274.73 (MB)
+   saved build/flow/route_unfilled.odb
+   [INFO DPL-0001] Placed 307936 filler instances.
+   saved build/flow/route.odb
+
+Swap held up to 21 GB while pass 0 ran. Twelve threads took pass 0 from
+46.5 to 39.8 minutes and left pass 1 where it was (65 minutes on eight),
+so the whole route took 2 h 17 min.
