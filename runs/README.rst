@@ -190,6 +190,20 @@ SRAM rests on the kit's typical-only SRAM views and is an estimate.
      - 0
      - not reached
      - ``route_first.rst``
+   * - ``flow-13``
+     - ``03ebb78ce729``, rebuilt from an empty build folder
+     - the same stages as ``flow-11`` to global routing, detailed routing
+       (0 violations, 2 h 17 min on twelve threads), fillers, GDS, views,
+       ``make signoff``
+     - 222,882 before fillers (530,818 with them)
+     - 32,994
+     - 50%
+     - -57.3 at global routing, -42.8 extracted
+     - -4.30, then -2.65
+     - -103 at global routing, -106.6 extracted (fast)
+     - 0
+     - 0 in the router; sign-off in ``signoff_first.rst``
+     - ``route_first.rst``, ``signoff_first.rst``
 
 No run has a signed-off DRC count yet. The grid's sizes are derived in
 ``power_grid.rst``.

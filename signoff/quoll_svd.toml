@@ -6,6 +6,11 @@ design = "design.json"
 # About 200,000 placed cells: each tool gets three times its usual time.
 patience = 3
 
+# cfg_clk is divided from the source of clk, with its rising edges on every
+# other clk edge, and the SDC times the two together (specification,
+# Clocks, resets and modes), so paths between them are synchronous.
+related_clocks = [["cfg_clk", "clk"]]
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
@@ -35,6 +40,41 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each asserted at the clear pins of its own two-stage reset_sync and released through it"
+
+# Ports that the interface fixes or ignores (Quoll-SVD interface, AXI4-Lite
+# slave and report stream).
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "every AXI4-Lite response is OKAY, unmapped addresses included"
+
+[[allow]]
+what = "constant_output"
+names = ["rpt_tdata[7]", "rpt_tdata[23]", "rpt_tdata[40]", "rpt_tdata[41]", "rpt_tdata[42]", "rpt_tdata[43]", "rpt_tdata[44]", "rpt_tdata[45]", "rpt_tdata[46]", "rpt_tdata[47]", "rpt_tdata[48]", "rpt_tdata[49]", "rpt_tdata[50]", "rpt_tdata[51]", "rpt_tdata[52]", "rpt_tdata[53]", "rpt_tdata[54]", "rpt_tdata[55]", "rpt_tdata[56]", "rpt_tdata[57]", "rpt_tdata[58]", "rpt_tdata[59]", "rpt_tdata[60]", "rpt_tdata[61]", "rpt_tdata[62]", "rpt_tdata[63]"]
+reason = "reserved report bits, 0 by the report format: bit 7 above the user, bit 23 above G, which saturates at 127, and bits 63 to 40"
+
+[[allow]]
+what = "constant_output"
+names = ["rpt_tdata[11]"]
+reason = "the top bit of the rank field, whose values are 1 to 4"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "registers are word-aligned and address bits 1 and 0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[2]", "axil_wstrb[3]"]
+reason = "every register field lies in bits 15 to 0, so the upper data bytes and their strobes are ignored"
+
+# Scan ports in functional mode: shift is off, and the SDC keeps the pins
+# constrained with half a clk period on each side.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
 
 [[inserted]]
 hold = { scan_en = 0 }

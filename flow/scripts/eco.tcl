@@ -14,15 +14,11 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
 # BUFx2 alone took 13,577 to -115 ps (runs/clock_tree.rst).
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
-# parasitics of the routed wires
-# The kit has one set of extraction rules, so both corners read the same
-# parasitics, each by name.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $flow_dir/route.spef
-read_spef -corner slow $flow_dir/route.spef
-read_spef -corner fast $flow_dir/route.spef
-
+# parasitics
+# The repair runs on placement parasitics, as in the tree stage: with the
+# extracted SPEF read, or with global-route parasitics, repair_timing stops
+# on the routed database with EST-0104 (inconsistent parasitics state).
+# The extracted timing before and after the ECO is final.tcl's.
 puts "before the ECO"
 report_worst_slack -max
 report_tns -max
@@ -31,17 +27,27 @@ report_tns -min
 report_checks -path_delay min -scenes fast -group_path_count 5 > $report_dir/eco_hold_before.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 > $report_dir/eco_setup_before.rpt
 
-# cells before the repair
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
 # repair
 # Fillers come out first, so that new and resized cells find room. Hold is
 # repaired first with the margin of the tree stage, then setup, which keeps
 # the hold repair's buffers.
 remove_fillers
+
+# cells before the repair, with the nets on their pins
+proc pin_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $nets
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [pin_nets $inst]]
+}
+
+estimate_parasitics -placement
 global_route -start_incremental
 # One call of the hold repair leaves endpoints that a second call mends
 # (-77 to -23 ps on the tree of flow-13), so it is called until the worst
@@ -57,14 +63,16 @@ for {set call 1} {$call <= 4 && $hold_slack < 0} {incr call} {
 repair_timing -setup -repair_tns 100 -max_passes 10
 detailed_placement
 
-# wires of every cell that was added, resized or moved
+# wires of every cell that was added, resized, moved or joined to another
+# net, which a removed buffer leaves behind
 set changed_nets {}
 set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    lassign [dict get $before $name] master location nets
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]
+        && $nets eq [pin_nets $inst]} continue
   }
   incr changed_cells
   foreach iterm [$inst getITerms] {
@@ -137,4 +145,3 @@ global_connect
 check_placement -verbose
 
 save_stage eco
-file delete $flow_dir/route.spef

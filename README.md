@@ -9,80 +9,104 @@ the most capacity on a 64-bit AXI4-Stream. It is configured over AXI4-Lite.
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the integration notes are in `doc/integration.rst`.
 
-![Layout of run flow-8 after global routing: SRAMs grey, sensor keep-out red, registers coloured by unit](runs/place.png)
+![Routed layout of run flow-13: signal metals M2 blue, M3 green, M4 orange, M5 red; SRAMs and the sensor keep-out white](runs/layout.png)
 
-Layout of run `flow-8` after global routing (`flow/scripts/picture.py`):
-the port buffers and the column store on the west side, the user store on
-the east edge, the sensor keep-out in red, and registers coloured by unit
-(ingest orange, engine 0 blue, engine 1 pink, angle unit vermilion,
-scheduler green, selection purple). Logic that flat synthesis leaves
-unnamed is light grey.
+Routed layout of run `flow-13` (`flow/scripts/layout_picture.py` on
+`build/flow/final.gds`), 289.6 x 231.7 um: the signal metals M2 (blue), M3
+(green), M4 (orange) and M5 (red), with the M6 and M7 straps and the
+cells left out. The SRAMs lie on the west side and the east edge and show
+white, since their models have no layout; the white square in the middle
+is the sensor keep-out.
+The placement picture of run `flow-8`, with registers coloured by unit, is
+`runs/place.png`.
 
 ## Targets and results
 
 Figures come from the runs named in `runs/README.rst` and from the
-testbench. Runs `flow-9` to `flow-11` are on the current RTL
-(`03ebb78ce729`, SHA-256 of `rtl/*.v`). Timing is at the slow corner with
-OCV and uncertainty, hold at the fast corner. Every path through an SRAM
-rests on the kit's typical-only SRAM views, so those figures are
-estimates. The partition is one level, so its timing is the flat timing.
-No routed database has been kept yet, so nothing below is signed off.
+testbench. Runs `flow-9` to `flow-13` are on the current RTL
+(`03ebb78ce729`, SHA-256 of `rtl/*.v`); `flow-13` rebuilt `flow-11` from an
+empty build folder with the same figures and went on to GDS and the whole
+sign-off (`runs/signoff_first.rst`). Sign-off times each mode at each
+corner alone; the partition is one level, so its timing is the flat
+timing. Every path through an SRAM rests on the kit's typical-only SRAM
+views, so those figures are estimates. The verdict of that run is SIGNOFF
+FAIL: the partition is not signed off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| placed setup WNS | -44 ps or better (5% of 889 ps) | -2.9 ps, TNS -0.014 ns | run `flow-9`, ideal clocks |
-| setup after the clock tree | 0 ps | WNS -50.7 ps, TNS -0.13 ns (`ce_tvalid` into the ingest) | run `flow-11`, `reports/cts_setup.rpt` |
-| setup at global routing | 0 ps | WNS -57.3 ps, TNS -4.30 ns (loader and pair-engine phase stages) | run `flow-11` |
-| hold, fast corner | 0 ps | -115 ps after 13,577 hold buffers, -103 ps at global routing (scan inputs of ungated registers) | run `flow-11` |
-| clock insertion, skew (slow) | 320 ps, 30 ps | 412 ps mean, 276 ps earliest to latest | run `flow-11`, `reports/cts_trees.rpt` |
-| `cfg_clk` to `clk` mean arrival | within 30 ps | +8.8 ps (9 delay buffers) | run `flow-11` |
-| global-route overflow, central network | 0 | 0 (0 in the whole core) | `make flow-check-overflow`, run `flow-11` |
-| detailed-route violations | 0 | 0 after eight passes, but the database was lost at the filler | run `flow-11`, `runs/route_first.rst` |
+| die, core | | 289.602 x 231.660 um, core 287.442 x 229.500 um (1.08 um margin) | run `flow-13`, `make check-floorplan` |
+| starting utilization, aspect | 46%, width 1.25 x height | 46.1%, 1.2501 | run `flow-13`, `make check-floorplan` |
+| utilization, routed | | 50% (32,994 um2 of standard cells; 222,882 cells, 530,818 with fillers) | run `flow-13`, `final.tcl` |
+| setup, slow corner (SS) | 0 ps | WNS -42.8 ps, TNS -2.65 ns, 201 of 43,229 endpoints (pair-engine reduction) | `signoff` `slack`, run `flow-13` |
+| hold, func mode | 0 ps | -106.6 ps at SS, -96.0 at TT, -90.9 at FF (scan inputs between gated and ungated registers) | `signoff` `slack`, run `flow-13` |
+| removal, scan_shift mode | 0 ps | -89.0 ps at SS on the four reset synchronizer flops from `rst_n` | `signoff` `slack`, run `flow-13` |
+| clock insertion, skew (slow) | 320 ps, 30 ps | `clk` 382.3 ps mean, 257.7 ps earliest to latest; `cfg_clk` 395.2 ps, 72.3 ps | `make flow-check-clocks`, run `flow-13` |
+| `cfg_clk` to `clk` mean arrival | within 30 ps | +12.9 ps slow, -4.3 ps fast | `make flow-check-clocks`, run `flow-13` |
+| global-route overflow, central network | 0 | 0 (0 in the whole core) | `make flow-check-overflow`, run `flow-13` |
+| detailed-route violations | 0 | 0 after eight passes | run `flow-13`, `runs/route_first.rst` |
+| DRC (kit deck) | 0 | {DRC} | `signoff` `drc`, run `flow-13` |
+| LVS (traced from the GDS) | clean | passes | `signoff` `lvs`, run `flow-13` |
+| power | | {POWER} | `signoff` `power`, run `flow-13` |
+| static IR drop | 1.0% per rail | {IR} | `signoff` `ir`, run `flow-13` |
+| SLVT share | 35% of cells | 8.1% (18,112 of 222,882) | `make flow-check-final`, run `flow-13` |
+| scan | 16 chains | 15 of 1,401 or 1,402 on `clk`, 1 of 57 on `cfg_clk`; the shift simulation of the routed netlist passes (23,794 bits) | `make scan-sim-final`, run `flow-13` |
 | cycles per matrix, sustained | 130 (locked, stated for two lanes) | 230 at `LANES = 1` | bench run `workload` |
 | matrices per 0.5 ms slot | 281 cycles per matrix | 230 | bench run `workload` |
 | step loop | 66 cycles | 55 | `scripts/step_loop.sh` |
-| synthesized cells | 150,000 (1.5 x the planned ceiling) | 197,580 (buffers and ties aside) | `signoff --only size`, run `flow-9` |
-| starting utilization, aspect | 46%, width 1.25 x height | 46.1%, 289.6 x 231.7 um | run `flow-9`, `make check-floorplan` |
-| utilization at global routing | | 50% (32,994 um2 of standard cells, 222,882 cells) | run `flow-11` |
-| SLVT share | 35% of cells | 7.3% placed | run `flow-9`, `make check-floorplan` |
-| scan | 16 chains | 15 of 1,362 or 1,363 on `clk`, 1 of 57 on `cfg_clk`; the shift simulation of the stitched netlist passes (23,143 bits) | run `flow-8`, `make scan-sim` |
+| synthesized cells | 150,000 (1.5 x the planned ceiling) | 197,580 (buffers and ties aside; 204,320 in all) | `signoff` `size`, run `flow-13` |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors in `tb/README.rst`) | `make mutants` |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | `make coverage` |
-| testbench | 12 runs, BENCH PASS | 12 of 12 pass | `make bench` |
+| testbench | 12 runs, BENCH PASS | 12 of 12 pass; on the synthesized and routed netlists too (`gatesim`, 24 of 24) | `make bench`, `signoff` `gatesim` |
 | four-state reset | no control output unknown | passes | `make fourstate` |
-| static IR drop | 1.0% per rail | not run (hand estimate 0.27%) | `runs/power_grid.rst` |
-| DRC, LVS, power | clean | not run: no routed database kept | `runs/route_first.rst` |
-| sign-off | SIGNOFF PASS | not run past `--only` and `--early` | |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL; each miss is listed in `signoff/pending` | run `flow-13`, `runs/signoff_first.rst` |
 
 ## Status
 
-The partition is not signed off and no GDS has been made. The
-specification, the bit-exact model with its double-precision check, the
-full RTL at one lane, the testbench, the constraints of both modes and the
-flow through scan stitching, clock trees, global and detailed routing are
-in place. The testbench, coverage, mutant and four-state checks pass.
+The partition has been built from RTL to GDS and through the whole
+sign-off (run `flow-13`, `runs/signoff_first.rst`), and is not signed off.
+The specification, the bit-exact model with its double-precision check,
+the full RTL at one lane, the testbench, the constraints of both modes and
+the flow through scan, clock trees, routing, GDS and views are in place.
+The testbench, coverage, mutant, four-state, scan-shift and step-loop
+checks pass, and so do sign-off's equivalence, gate-level simulation, LVS,
+grid, placement, power and parasitics checks.
 
-Open items, each listed in `signoff/pending` where sign-off judges it:
+Open items, each listed in `signoff/pending` with its figure and cause:
 
-- Detailed routing of about 223,000 cells converged to no violations in
-  eight passes with a swap file (run `flow-11`), but the filler step then
-  stopped the stage before it saved the database: its list lacked SLVT
-  fillers. The list is fixed and the stage now saves the routed wires
-  before the filler (`runs/route_first.rst`).
-- Setup misses by about 57 ps at global routing, and hold by about 115 ps
-  on scan inputs between registers of different clock gates, after the
-  tree's repair.
-- The clock trees miss the plan's insertion delay and skew
-  (`runs/clock_tree.rst`).
+- Hold misses by up to 107 ps on scan inputs between registers of
+  different clock gates, whose clocks arrive up to 258 ps apart at the slow
+  corner. The ECO stage (`flow/scripts/eco.tcl`) takes it to +10 ps on
+  placement parasitics with the kit's delay cells, but its detailed route
+  needs the machine to itself and has not finished; `final.tcl` reads the
+  route of `route.tcl`.
+- Setup misses by up to 43 ps (201 endpoints, 2.65 ns in all).
+- The clock trees miss the plan's insertion delay and skew, and sign-off's
+  port-skew and clock-slew limits (`runs/clock_tree.rst`).
+- Removal misses by 89 ps in scan shift on the reset synchronizers: the
+  flow repairs in functional mode only, where `rst_n` is asynchronous.
+- 36 ports meet logic with no buffer: the placement stage has no
+  `buffer_ports`. Three nets exceed the 320 ps slew limit.
+- The kit's DRC deck finds violations in the GDS (see the table).
+- The `rtl` check fails to pair 685 RTL registers that synthesis merged or
+  renamed, and the next states that read them; the routed netlist is
+  proved equal to the synthesized one, and the testbench passes on both.
 - The synthesized netlist has 197,580 cells (buffers and ties aside)
   against the bar of 150,000.
-- The ECO stage on the routed database (`flow/scripts/eco.tcl`,
-  `make flow-eco`) is written and has not run.
 - The locked 130-cycle goal is the two-lane figure. The first synthesis
   chose one lane by the plan's rule (174,027 cells against 261,630), and
   one lane sustains 230 cycles per matrix, within the 281-cycle slot.
-- RTL freeze is not declared, because `make signoff` has not yet built the
-  partition to GDS.
+
+## RTL freeze
+
+RTL freeze is declared at commit `0f5e323`, the last commit that changed
+`rtl/` (SHA-256 of `rtl/*.v` joined in name order: `03ebb78ce729`). That
+RTL went to GDS through `make signoff` in run `flow-13`: die 289.602 x
+231.660 um, core 287.442 x 229.500 um, starting utilization 46.1%. The
+stages up to the routed database were built by `make flow-grt` and
+`make flow-route` in the same empty build folder just before, and
+`make signoff` found them current by their content keys; the chain was not
+run as one command from an empty folder. From here on an RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Building
 
@@ -104,9 +128,10 @@ is required.
 | `make flow-cts`, `make flow-grt` | clock trees, then global routing |
 | `make flow-check-overflow` | fails on global-route overflow in the central network |
 | `make flow-route`, `make flow-final`, `make flow-gds`, `make flow-views` | detailed routing, final database and parasitics, GDS, hand-off views |
+| `make flow-eco` | the timing ECO on the routed database (not yet in the chain to `final.tcl`) |
 | `make check-floorplan` | holds the placed design to the floorplan targets |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff` | builds to GDS and the views, runs the project's own checks of the routed partition and then the whole `signoff run` |
+| `make signoff` | builds to GDS and the views, then runs the project's own checks of the routed partition beside the whole `signoff run` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 
 Detailed routing holds about 47 GB resident and pushes up to 20 GB more
 out to swap, so on a machine with 48 GB give it a swap file first (as root):
