@@ -78,3 +78,130 @@ filled. The ECO was stopped 25 minutes into that pass so that the sign-off
 could finish, and ``final.tcl`` still reads the routed database of
 ``route.tcl``. The ECO needs the machine to itself: about as long as the
 first route.
+
+The sign-off run
+----------------
+
+``signoff run signoff/quoll_svd.toml -j 4 --record`` on the routed
+partition, both modes, ran beside the project's own checks once the views were written.
+These are its verdicts as printed, with the seconds since its start at
+which each check ended; ``drc``, ``routing``, ``mutants``, ``goals``,
+``levels`` and ``record`` were still running when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - What failed, or the note that matters
+   * - ``lock``, ``design``, ``bench``, ``coverage``, ``placement``
+     - PASS
+     -
+   * - ``equiv``
+     - PASS (501 s)
+     - compared with ``scan_en = 0``
+   * - ``grid``, ``lvs``, ``macros``, ``parasitics``, ``corners``
+     - PASS
+     - LVS traced the GDS's metal and vias to the cells' pins; the kit has
+       no device-level deck
+   * - ``power``
+     - PASS (2,213 s)
+     - the check's instance table sums to 122.7 mW (40.7 mW of it the
+       SRAMs' Liberty estimate)
+   * - ``gatesim``
+     - PASS (3,029 s), 24 of 24
+     - the bench on the synthesized and the routed netlists
+   * - ``exceptions``, ``constrained``
+     - PASS
+     -
+   * - ``size``
+     - OPEN
+     - 197,580 cells against 150,000 (already pending)
+   * - ``structure``
+     - FAIL
+     - 31 constant outputs and 22 unread inputs that the interface fixes
+       or ignores were not listed
+   * - ``crossings``
+     - FAIL
+     - 360 paths between ``cfg_clk`` and ``clk``, which the specification
+       makes synchronous, were taken as crossings
+   * - ``sdc``
+     - FAIL
+     - no port budget was given for ``scan_in`` and ``scan_out`` in
+       functional mode
+   * - ``electrical``
+     - FAIL
+     - three pins at 390 ps of slew (320 allowed); 36 ports meet logic
+       with no buffer
+   * - ``slack``
+     - FAIL
+     - setup -42.8 ps (SS); hold -106.6 (SS), -96.0 (TT), -90.9 ps (FF);
+       removal -89.0 ps in scan shift
+   * - ``clocks``
+     - FAIL
+     - port registers up to 60.7 ps from the mean arrival (44.5 allowed);
+       clock slew 151 ps at TT on 5 pins (60 allowed)
+   * - ``rtl``
+     - FAIL
+     - 685 RTL registers without a partner, and 5,206 next states and 21
+       SRAM inputs not proved
+   * - ``ir``
+     - FAIL (5,023 s)
+     - 1.13% on VDD and 1.20% on VSS (1.0% allowed) at the column store's
+       bank 1 SRAM
+   * - ``antenna``, ``frozen``, ``rebuilt``
+     - N/A
+     - the kit has no antenna rules; nothing is frozen or rebuilt
+
+The first three failures were in the configuration, not the design:
+``signoff/quoll_svd.toml`` now lists the constant and ignored ports under
+``[[allow]]`` with the interface's reasons, relates ``cfg_clk`` to
+``clk``, and gives the scan ports their functional budget. A second run,
+``signoff run --only structure,crossings,sdc``, passed ``structure`` (7 of
+7) and ``crossings`` (3 of 3); its ``sdc`` had not ended when this record
+was written. The other failures stand in ``signoff/pending`` with their
+figures and causes.
+
+At the time of writing, 132 of the 140 DRC windows had been read, with
+about 84,000 markers (counted from the windows' reports):
+
+::
+
+   30792 V6.M7.AUX.2
+   21979 V4.M5.AUX.2
+   10924 V2.M3.AUX.2
+    7044 (no category)
+    6541 LIG.S.4-5
+    3070 V5.M6.AUX.2
+    1433 V1.S.4
+    1164 M4.S.5
+     494 M1.S.6
+     342 GCUT.AUX.1
+
+The ``AUX.2`` rules want a via exactly as wide as the metal above it
+across that metal's length. The grid's M6 to M7 via arrays under the M7
+straps break ``V6.M7.AUX.2``; the other via rules and the markers in the
+cells' own layers (LIG, GCUT, GATE, V0, M1) are not yet traced.
+
+The project's own checks
+------------------------
+
+From ``make -k signoff-own`` in the same run::
+
+   PASS slvt_share: 18112 of 222882 cells, 8.1% (35% at most)
+   PASS central_overflow: no overflow in the central network (total overflow 0)
+   FAIL insertion_clk: 382.3 ps mean arrival at the slow corner (320 ps at most)
+   FAIL skew_clk: 257.7 ps from 224.2 to 481.9 ps at the slow corner (30 ps at most)
+   FAIL insertion_cfg_clk: 395.2 ps mean arrival at the slow corner (320 ps at most)
+   FAIL skew_cfg_clk: 72.3 ps from 359.2 to 431.5 ps at the slow corner (30 ps at most)
+   PASS match_slow: cfg_clk mean arrival +12.9 ps from clk's at the slow corner (30 ps at most)
+   PASS match_fast: cfg_clk mean arrival -4.3 ps from clk's at the fast corner (30 ps at most)
+   step loop: 55 cycles is within the limit of 66
+   23794 bits compared on 16 chains
+   SCAN PASS
+   FOURSTATE PASS
+
+The floorplan checks of ``make flow-check-final`` passed on the routed
+database (outline 289.602 x 231.660 um, starting utilization 46.1%,
+keep-out, pin sides, macros, routing layers), and the scan-shift
+simulation of the routed netlist passed on all 16 chains.

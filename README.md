@@ -44,10 +44,10 @@ FAIL: the partition is not signed off.
 | `cfg_clk` to `clk` mean arrival | within 30 ps | +12.9 ps slow, -4.3 ps fast | `make flow-check-clocks`, run `flow-13` |
 | global-route overflow, central network | 0 | 0 (0 in the whole core) | `make flow-check-overflow`, run `flow-13` |
 | detailed-route violations | 0 | 0 after eight passes | run `flow-13`, `runs/route_first.rst` |
-| DRC (kit deck) | 0 | {DRC} | `signoff` `drc`, run `flow-13` |
+| DRC (kit deck) | 0 | about 84,000 markers in 132 of 140 windows, most of them vias of another width than their metal (V6.M7, V4.M5, V2.M3) | `signoff` `drc`, run `flow-13` |
 | LVS (traced from the GDS) | clean | passes | `signoff` `lvs`, run `flow-13` |
-| power | | {POWER} | `signoff` `power`, run `flow-13` |
-| static IR drop | 1.0% per rail | {IR} | `signoff` `ir`, run `flow-13` |
+| power | | 122.7 mW on the workload at 1.125 GHz (internal 88.2, switching 32.8, leakage 1.7), 40.7 mW of it the SRAMs' Liberty estimate; summed from the check's instance table | `signoff` `power`, run `flow-13` |
+| static IR drop | 1.0% per rail | 1.13% VDD, 1.20% VSS, at the column store's bank 1 SRAM | `signoff` `ir`, run `flow-13` |
 | SLVT share | 35% of cells | 8.1% (18,112 of 222,882) | `make flow-check-final`, run `flow-13` |
 | scan | 16 chains | 15 of 1,401 or 1,402 on `clk`, 1 of 57 on `cfg_clk`; the shift simulation of the routed netlist passes (23,794 bits) | `make scan-sim-final`, run `flow-13` |
 | cycles per matrix, sustained | 130 (locked, stated for two lanes) | 230 at `LANES = 1` | bench run `workload` |
