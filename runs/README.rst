@@ -202,8 +202,10 @@ SRAM rests on the kit's typical-only SRAM views and is an estimate.
      - -4.30, then -2.65
      - -103 at global routing, -106.6 extracted (fast)
      - 0
-     - 0 in the router; sign-off in ``signoff_first.rst``
+     - 0 in the router; none judged in sign-off's sample of 140 windows
      - ``route_first.rst``, ``signoff_first.rst``
 
-No run has a signed-off DRC count yet. The grid's sizes are derived in
+Run ``flow-13`` went through the whole sign-off, whose verdict was SIGNOFF
+FAIL (``signoff_first.rst``); ``signoff.csv`` holds that run's figures, as
+``signoff run --record`` wrote them. The grid's sizes are derived in
 ``power_grid.rst``.
