@@ -343,7 +343,7 @@ flow-route: $(FLOW_DIR)/route.odb
 # It repairs on the route's extracted parasitics and reroutes only the nets
 # whose pins changed or moved.
 $(FLOW_DIR)/eco.key: $(FLOW_DIR)/route.key FORCE
-	@$(FLOW_STAMP) $@ $< flow/scripts/eco.tcl
+	@$(FLOW_STAMP) $@ $< flow/scripts/eco.tcl flow/constraints/quoll_svd_flow_shift.sdc
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.key $(FLOW_DIR)/route.odb
 	$(FLOW_CHECK_MEMORY)

@@ -2,15 +2,154 @@ Timing ECO on extracted parasitics
 ==================================
 
 The ECO stage (``flow/scripts/eco.tcl``) repairs the routed partition on
-the parasitics extracted from its own wires, at both corners, and reroutes
-only the nets that the repair changed. On the routed database of run
-``flow-13`` its repairs took setup at the slow corner from -42.78 to
-+0.40 ps and hold from -106.64 to -9.72 ps (slow) and from -90.89 to
--2.60 ps (fast). The detailed reroute has not been run yet, so these
-figures still hold the repaired nets on global-route parasitics.
+the parasitics extracted from its own wires, in both modes at the slow and
+fast corners, and routes again only the nets that the repair changed.
+``final.tcl`` reads its database, so ``make signoff`` includes it.
 
-Parasitics and EST-0104
------------------------
+Run flow-14
+-----------
+
+``make flow-eco`` ran the stage on the route of run ``flow-14`` (ECO run
+``eco-14``), on twelve threads, alone on the machine. Slack in ps; the columns before and after the repair are the
+stage's own timing (the route's extraction for every net that the repair
+left alone, placement parasitics for the 578 nets that it changed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup before
+     - Hold before
+     - Setup after the repair
+     - Hold after the repair
+   * - slow, ``func``
+     - -60.84 (TNS -3.48 ns)
+     - -34.60
+     - +1.98
+     - +20.24
+   * - fast, ``func``
+     - +169.65
+     - -12.93
+     - +169.65
+     - +3.86
+   * - slow, ``scan_shift`` (flow constraints)
+     - +1,421.11
+     - -34.60 (removal +124.82)
+     - +1,413.46
+     - +20.24 (removal +124.82)
+   * - fast, ``scan_shift`` (flow constraints)
+     - +1,626.14
+     - -12.93 (removal +54.27)
+     - +1,620.70
+     - +3.86 (removal +54.27)
+
+The steps, from the log (``build/flow/logs/eco.log``):
+
+- ``repair_design`` with 10% margins: 5 buffers on 6 nets with slew over
+  the limit.
+- Five ``scan_in`` ports met their chain's first flop with no buffer
+  (the stitching joins them after placement has buffered the other
+  ports), and got a ``BUFx4f`` each. With these and the slew repair, hold
+  at the slow corner rose from -34.60 to -5.05 ps before any delay cell
+  was placed.
+- Setup repair with a 5 ps margin: 173 cells resized (84 of them to
+  SLVT), 25 buffers added and 10 removed, WNS -60.84 to +5.03 ps. The
+  worst path had run from ``u_ingest.close_count[3]`` through a 98 ps
+  ``HB4xp67`` delay cell that the hold repair on the trees had put on its
+  only load, to the enables of the 32 copies of clock gate ``_382620_``.
+- Hold repair in both modes with a 10 ps margin: 49 ``HB4xp67`` cells,
+  68 endpoints below the margin; one stays at +3.86 ps at the fast corner
+  (``u_ingest.beat_valid``), which the second call could not raise
+  (``RSZ-0064``). Setup fell to -3.88 ps.
+- A second setup repair without buffer removal: +1.98 ps.
+- 259 cells changed (86 added, 163 resized, 10 removed, none of the
+  224,708 locked cells moved); the largest move in detailed placement was
+  5.5 um. 578 of 224,190 nets are routed again; their pins span 365 of
+  the die's 696 tiles of 10 um.
+- The wire capacitance of 417 sampled nets that the repair left alone
+  equals their extraction after the repair.
+
+Time and memory of run eco-14
+-----------------------------
+
+On twelve threads, alone on the machine; times from the log's stamps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Elapsed
+   * - Extraction in a session of its own
+     - 1 min 8 s
+   * - Liberty, database, four SPEF reads per SPEF pass, both SDCs
+     - 7 min 36 s
+   * - Port buffers and ``repair_design``
+     - 1 min 52 s
+   * - Setup repair, hold repair, second setup repair
+     - 5 min 37 s
+   * - Detailed placement, counts, global route of the whole design
+     - 44 s
+   * - Detailed route: four passes, 3,573, 128, 43 and 0 violations
+     - 1 h 3 min 21 s
+   * - Check that every net is routed, timing of the four corners
+     - 5 min 13 s
+   * - Fill and save
+     - 32 s
+   * - Whole stage
+     - 1 h 26 min
+
+The detailed router worked over the whole die in its first two passes
+(about 30 minutes each, as long as the first pass of the original route),
+although only 578 nets lacked wires. Its peak was 47.6 GB in the router's
+own report, with the session's timing data (Liberty of both corners and
+the four corners' parasitics) still loaded; about 10 GB went out to the
+swap file, and the machine's memory was full through both passes. Running
+the reroute in a session of its own, which loads no timing data, is the
+next step for the stage's memory.
+
+The estimator's source on a routed database
+-------------------------------------------
+
+On this route the stage as it stood stopped in its setup repair with
+``[ERROR RSZ-0074] Failed to build tree from global routes for pin
+'_199822_/Y' and net '_140965_' ... found route to 1 pins, expected 10``.
+``repair_timing`` in this build calls ``est::set_parasitics_src
+detailed_routing`` whenever ``design_is_routed`` holds, and the resizer
+then builds each net that it changes from the global router's routes.
+Probes in a scratch session on the same database, each timing
+``rsz::rebuffer_net _199822_/Y``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source of the changed net's parasitics
+     - Global routes
+     - Result
+   * - ``detailed_routing``
+     - read back from the database's guides
+     - ``RSZ-0074``, as in the stage
+   * - ``detailed_routing``
+     - a fresh ``global_route`` in the session
+     - ``RSZ-0074``
+   * - ``placement``
+     - read back from the guides
+     - 2 buffers inserted; every other net keeps its SPEF (slack and
+       unannotated drivers unchanged)
+
+The guides of net ``_140965_``, listed from the database, lie over the
+tiles of its pins; why the resizer's walk reaches only one of them was not
+traced further. The stage
+now sets the source to ``placement`` and calls ``repair_timing`` with
+``design_is_routed`` answering no for that call alone. With the global
+router following the repair (``global_route -start_incremental``), the
+next attempt stopped in the first setup pass with ``GRT-0703`` (no segment
+of a route reaches a pin's position), raised by the router's own update of
+a changed net; the router therefore no longer follows the repair, and the
+whole design is routed globally again after it (24 s), so that new nets get
+guides.
+
+Run flow-13: parasitics and EST-0104
+------------------------------------
 
 The first version of the stage estimated placement parasitics while loading
 the database, extracted, read the SPEF and then called ``repair_timing``,

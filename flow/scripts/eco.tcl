@@ -1,6 +1,33 @@
 # Quoll-SVD timing ECO on the routed database
 
+# Name the functional mode before load.tcl makes the corners (as in
+# cts_repair.tcl): OpenSTA drops its unnamed default mode when the first
+# mode is named, which is safe only while that mode has no corners yet.
+set_mode func
 source flow/scripts/load.tcl
+
+# scan shift mode
+# Shift is repaired here as at the tree stage, from the flow's own shift
+# constraints with scan_en and test_mode free, in two more corners that take
+# the slow and fast libraries by name.
+set slow_libraries {}
+set fast_libraries {}
+foreach library [get_libs *] {
+  set name [get_name $library]
+  if {[string match *_SS_* $name]} {
+    lappend slow_libraries $name
+  } elseif {[string match *_FF_* $name]} {
+    lappend fast_libraries $name
+  } elseif {$name in $macro_masters} {
+    lappend slow_libraries $name
+    lappend fast_libraries $name
+  }
+}
+set_mode scan_shift
+define_scene shift_slow -mode scan_shift -liberty [lsort -unique $slow_libraries]
+define_scene shift_fast -mode scan_shift -liberty [lsort -unique $fast_libraries]
+sta::set_cmd_scene [sta::find_scene slow]
+set scenes {slow fast shift_slow shift_fast}
 
 set report_dir $flow_dir/reports
 file mkdir $report_dir
@@ -14,16 +41,47 @@ proc peak_memory_gb {} {
   return [format %.1f [expr {$kilobytes / 1048576.0}]]
 }
 
-# worst slack and TNS at both corners
-proc report_stage {label} {
-  puts "$label ([clock format [clock seconds] -format %H:%M:%S -gmt 1] UTC, peak [peak_memory_gb] GB)"
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    foreach {side check} {max setup min hold} {
-      puts [format "  %-4s %-5s worst slack %8.2f ps, tns %10.2f ps" $corner $check \
-        [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+# worst setup slack and TNS, and hold and removal slack of each corner,
+# in ps. Hold and removal come from the timer's summary by path group, in
+# which removal is the group asynchronous; a line that does not parse
+# stops the stage.
+proc scene_slacks {scene} {
+  global report_dir
+  set scene_object [sta::find_scene $scene]
+  set setup [sta::time_sta_ui [sta::worst_slack_scene $scene_object max]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene_object max]]
+  set file_name $report_dir/eco_groups.$scene.rpt
+  report_checks -path_delay min -scenes $scene -format slack_only > $file_name
+  set file [open $file_name]
+  set text [read $file]
+  close $file
+  set hold ""
+  set removal "-"
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)$} $line -> group slack]} {
+      if {$group eq "asynchronous"} {
+        set removal $slack
+      } elseif {$hold eq "" || $slack < $hold} {
+        set hold $slack
+      }
+    } elseif {![regexp {^(Group\s+Slack|-+|\s*)$} $line]} {
+      error "unexpected line in the slack summary at $scene: $line"
     }
+  }
+  if {$hold eq ""} {
+    error "no hold slack at $scene:\n$text"
+  }
+  return [list $setup $tns $hold $removal]
+}
+
+proc report_stage {label} {
+  global scenes
+  puts "$label ([clock format [clock seconds] -format %H:%M:%S -gmt 1] UTC, peak [peak_memory_gb] GB):\
+    [sta::endpoint_violation_count min] hold or removal endpoints failing"
+  puts [format "  %-11s %9s %10s %9s %10s" corner setup_ps tns_ps hold_ps removal_ps]
+  foreach scene $scenes {
+    lassign [scene_slacks $scene] setup tns hold removal
+    puts [format "  %-11s %9.2f %10.2f %9.2f %10s" $scene $setup $tns $hold $removal]
   }
 }
 
@@ -44,34 +102,56 @@ exec openroad -threads [thread_count] -no_init -no_splash -exit \
   -log $flow_dir/logs/eco_extract.log $extract_script >@ stdout 2>@ stderr
 
 # design, parasitics and constraints
-# Never call estimate_parasitics in this session: after it, repair_timing
-# on the routed database stops with EST-0104 in its first pass. Without it
-# the repair keeps the extracted parasitics of the nets that it leaves
-# alone and gives its own changes global-route parasitics.
+# Never call estimate_parasitics in this session: it would replace the
+# extracted parasitics of every net, and after it repair_timing on the
+# routed database stopped with EST-0104 in its first pass.
 read_db $flow_dir/route.odb
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 
 # The SPEF is read before the SDC, whose port budgets count from the
 # registers' mean clock arrival, and again after it, because a port load
-# set after a SPEF is timed wrongly until the SPEF is read again.
+# set after a SPEF is timed wrongly until the SPEF is read again. Each of
+# the four corners takes the one extraction.
 proc read_parasitics {} {
-  global flow_dir
-  foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/route.spef
+  global flow_dir scenes
+  foreach scene $scenes {
+    read_spef -corner $scene $flow_dir/route.spef
   }
 }
 read_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+# The sign-off library's guard against replacing an input delay that has a
+# reference pin keeps one table for the session, and refuses the same port
+# in a second mode, whose constraints are separate. The shift mode's SDC
+# therefore starts it empty (as in cts_repair.tcl).
+sta::set_cmd_scene [sta::find_scene shift_slow]
+set ::clock_arrival::referenced {}
+read_sdc flow/constraints/quoll_svd_flow_shift.sdc
+set_propagated_clock [all_clocks]
+sta::set_cmd_scene [sta::find_scene slow]
 read_parasitics
 report_parasitic_annotation
+
+# Both modes clock every register, so the mean arrivals must agree. A
+# library or parasitic that the shift corners missed would show here.
+lassign [::clock_arrival::measure clk] name pins means
+foreach {func_scene shift_scene} {slow shift_slow fast shift_fast} {
+  set func_mean [expr {[dict get $means $func_scene] * 1e12}]
+  set shift_mean [expr {[dict get $means $shift_scene] * 1e12}]
+  puts [format "clk mean arrival: %.1f ps in %s, %.1f ps in %s" $func_mean $func_scene $shift_mean $shift_scene]
+  if {abs($func_mean - $shift_mean) > 2.0} {
+    error "the scan_shift corner $shift_scene times the tree apart from $func_scene"
+  }
+}
 
 report_stage "before the ECO"
 report_checks -path_delay max -scenes slow -group_path_count 5 > $report_dir/eco_setup_before.rpt
 report_checks -path_delay min -scenes slow -group_path_count 5 > $report_dir/eco_hold_before.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 > $report_dir/eco_hold_fast_before.rpt
+report_checks -path_delay min -scenes shift_slow -group_path_count 5 > $report_dir/eco_hold_shift_before.rpt
 
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
 # The platform's *xp* pattern also bars the four delay cells, which give
@@ -98,32 +178,138 @@ foreach net [$block getNets] {
   dict set before_nets [$net getName] [net_pins $net]
 }
 
+# extracted wire capacitance of a sample of nets, in fF
+# The repair must keep the extraction of every net that it leaves alone.
+# Every 500th plainly named signal net with wires is sampled here and compared once the
+# changed nets are known.
+proc wire_cap {net_name} {
+  set net [get_nets $net_name]
+  return [expr {[$net wire_capacitance [sta::find_scene slow] max] * 1e15}]
+}
+set sampled_caps {}
+set count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+  # names with bus brackets or escapes would be read as patterns
+  if {![regexp {^[A-Za-z0-9_]+$} [$net getName]]} continue
+  if {[incr count] % 500 == 0} {
+    dict set sampled_caps [$net getName] [wire_cap [$net getName]]
+  }
+}
+puts "sampled the extracted wire capacitance of [dict size $sampled_caps] nets"
+
 # repair
-# repair_design runs first, before repair_timing switches the estimator to
-# the routed design: with that source it stops on nets whose global routes
-# do not reach every pin (RSZ-0074). The nets that it buffers go without
-# wire parasitics until they are routed, while repair_timing gives its own
-# changes global-route parasitics.
-global_route -start_incremental
-repair_design
+# The repairs give the nets that they change placement parasitics and keep
+# the extraction of the rest; estimate_parasitics is never called. In this
+# build repair_timing switches the estimator to the routed design whenever
+# design_is_routed holds, and the resizer then rebuilds each changed net
+# from global routes that it cannot walk: on the route of run flow-14 it
+# stopped with RSZ-0074 on net _140965_ (found a route to 1 of 10 pins),
+# both on the guides read back from the database and after a fresh global
+# route in the same session, while the same rebuffering on placement
+# parasitics ran (runs/eco.rst). repair_timing is therefore called with
+# that test answering no, and the test is restored at once.
+proc repair_timing_on_placement {args} {
+  rename ::design_is_routed ::eco_design_is_routed
+  proc ::design_is_routed {} { return 0 }
+  set code [catch {uplevel 1 [list repair_timing {*}$args]} result options]
+  rename ::design_is_routed {}
+  rename ::eco_design_is_routed ::design_is_routed
+  return -options $options $result
+}
+#
+# The global router does not follow the repair (no global_route
+# -start_incremental): with it following, on the route of run flow-14, the
+# setup repair stopped in its first pass with GRT-0703 (no segment of a
+# route reaches a pin's position), raised by the router's update of a
+# changed net's route as read back from the guides. The design is routed
+# globally again after the repair instead.
+est::set_parasitics_src placement
+
+# port buffers
+# Every data port drives or is driven by a buffer of its own beside the
+# pin, as placement gives them (place.tcl). The scan stitching after
+# placement joins each scan_in port straight to its chain's first SI, so
+# on run flow-14 those ports met a flop with no buffer, and the hold
+# repair had no net of its own on which to place a delay cell: scan_in[15]
+# reached the SI of axil_rdata[3] 23 ps early in func at the slow corner.
+# Each input port that meets any cell other than a buffer gets one here,
+# and the stage stops on any port still left without one. The delay cells
+# (HB*) that the hold repair on the trees put between some ports and their
+# buffers are buffers too.
+proc unbuffered_ports {} {
+  set block [ord::get_db_block]
+  set unbuffered {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk cfg_clk}} continue
+    set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {[lsearch -regexp $masters {^TIE}] >= 0} continue
+    foreach master $masters {
+      if {![regexp {^(BUF|HB)} $master]} {
+        lappend unbuffered $bterm
+        break
+      }
+    }
+  }
+  return $unbuffered
+}
+set dbu [$block getDbUnitsPerMicron]
+set port_buffers 0
+foreach bterm [unbuffered_ports] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set port_net [$bterm getNet]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set suffix [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+  set suffix [string trimright $suffix _]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  unset_dont_touch [get_nets [$port_net getName]]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [$port_net getName] -load_pins $loads \
+    -buffer_name port_buffer_$suffix -net_name ${suffix}_buffered \
+    -location [list [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}] \
+      [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]]
+  incr port_buffers
+}
+set unbuffered [lmap bterm [unbuffered_ports] {$bterm getName}]
+if {[llength $unbuffered] > 0} {
+  error "[llength $unbuffered] ports meet logic with no buffer: [lrange $unbuffered 0 9]"
+}
+puts "ECO: $port_buffers input ports buffered; every data port has a buffer of its own"
+
+# electrical and setup repair
+# The setup repair keeps 5 ps of margin for the hold repair's delay cells
+# and for the routed parasitics of the nets that it changes.
+repair_design -slew_margin 10 -cap_margin 10
 report_stage "after repair_design"
-repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing_on_placement -setup -setup_margin 5 -repair_tns 100 -max_passes 10
 report_stage "after the setup repair"
 # One call of the hold repair leaves endpoints that a second call mends
 # (-77 to -23 ps on the tree of flow-13), so it is called until the worst
-# hold slack stops improving, at most four times.
+# hold slack over both modes stops improving, at most four times. The
+# margin covers the difference between the placement parasitics of the
+# changed nets and their routed extraction.
+set hold_margin 10
 set hold_slack [worst_slack -min]
-for {set call 1} {$call <= 4 && $hold_slack < 0} {incr call} {
-  repair_timing -hold -hold_margin 10
+for {set call 1} {$call <= 4 && $hold_slack < $hold_margin} {incr call} {
+  repair_timing_on_placement -hold -hold_margin $hold_margin
   set previous $hold_slack
   set hold_slack [worst_slack -min]
-  puts [format "ECO hold repair %d: worst hold slack %.2f" $call $hold_slack]
+  puts [format "ECO hold repair %d: worst hold slack %.2f ps over both modes" $call $hold_slack]
   if {$hold_slack <= $previous} break
 }
 report_stage "after the hold repair"
+# Setup is repaired once more without removing buffers, so that the delay
+# cells stay (the hold repair had taken setup from 0 to -3.9 ps on run
+# flow-14).
+repair_timing_on_placement -setup -skip_buffer_removal -repair_tns 100 -max_passes 10
+report_stage "after the second setup repair"
 report_checks -path_delay max -scenes slow -group_path_count 5 > $report_dir/eco_setup_after.rpt
 report_checks -path_delay min -scenes slow -group_path_count 5 > $report_dir/eco_hold_after.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 > $report_dir/eco_hold_fast_after.rpt
+report_checks -path_delay min -scenes shift_slow -group_path_count 5 > $report_dir/eco_hold_shift_after.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.rpt
 
 # legalize only new and resized cells
@@ -183,6 +369,22 @@ foreach net [$block getNets] {
   }
 }
 
+# the sampled nets that the repair left alone keep their extraction
+set compared 0
+set replaced {}
+dict for {name cap} $sampled_caps {
+  if {[dict exists $changed_nets $name] || [$block findNet $name] eq "NULL"} continue
+  incr compared
+  set now [wire_cap $name]
+  if {abs($now - $cap) > 1e-4} {
+    lappend replaced "$name $cap -> $now fF"
+  }
+}
+puts "ECO: $compared sampled nets left alone, [llength $replaced] with other wire capacitance than extracted"
+if {[llength $replaced]} {
+  error "the repair replaced the extraction of untouched nets: [join [lrange $replaced 0 9] {, }]"
+}
+
 # share of the die that is rerouted
 # Every 10 um tile that a changed net's pins span counts as rerouted.
 set tile [expr {10 * [$block getDbUnitsPerMicron]}]
@@ -227,14 +429,20 @@ puts [format "ECO: %d of %d nets to reroute (%.2f%%), spanning %d of %d tiles of
 # are then removed too and the route is run again, at most five times.
 if {[dict size $changed_nets] == 0} {
   puts "ECO: nothing changed, no reroute"
-  global_route -end_incremental
 } else {
   dict for {name net} $changed_nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+  # The whole design is routed globally again, with the layers and the
+  # reduction of grt.tcl (24 s on run flow-14), so that every net, new ones
+  # included, has guides; the nets that keep their wires keep them, and the
+  # detailed router routes those without.
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -congestion_iterations 100 -allow_congestion \
+    -congestion_report_file $report_dir/eco_congestion.rpt
   report_stage "after the global reroute"
 
   if {[info exists ::env(ECO_NO_ROUTE)] && $::env(ECO_NO_ROUTE)} {
@@ -242,7 +450,6 @@ if {[dict size $changed_nets] == 0} {
     exit
   }
 
-  set_routing_layers -signal M2-M7 -clock M4-M7
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} break
     # The error's message is its code alone; the pin is named in the log.
