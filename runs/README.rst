@@ -287,21 +287,49 @@ SRAM rests on the kit's typical-only SRAM views and is an estimate.
      - ``03ebb78ce729``
      - synthesis with the names kept, the frozen outline, the reinforced
        grid, port buffers, the tree built from its sinks, the repair on
-       the trees in both modes, global routing and detailed routing (0
-       violations, 1 h 47 min on twelve threads); ECO, final stage and
-       sign-off not run
-     - 232,094 after the repair on the trees (206,493 synthesized)
-     - 34,096
-     - 52%
-     - -48.0 after the tree-stage repair, -65.7 at global routing
-     - -1.33, then -7.13
-     - +15.6 slow and +3.0 fast after the tree-stage repair, both modes;
-       -18.7 at global routing
+       the trees in both modes, global and detailed routing (0
+       violations, 1 h 47 min on twelve threads), the ECO (``eco-14``),
+       GDS, views and the whole sign-off: SIGNOFF FAIL
+     - 224,957 placed (206,484 synthesized)
+     - 29,442
+     - 51.7%
+     - -19.7 signed off (-48.0 after the tree-stage repair, -65.7 at
+       global routing)
+     - -0.09 signed off
+     - -15.4 SS, -5.2 TT, -0.9 FF signed off, both modes
      - 0
+     - 0 judged in the sample; 0 in the router
+     - ``closure_first.rst``, ``signoff_flow14.rst``
+   * - ``eco-14``
+     - ``03ebb78ce729``
+     - the ECO stage on ``flow-14``'s route: port buffers, setup and hold
+       repair in both modes on the extraction, reroute of 578 nets (0
+       violations, 1 h 3 min, 47.6 GB)
+     - 86 added, 163 resized, 10 removed
+     - not measured
+     - 52%
+     - -60.8 before, +2.0 after in the stage, -19.7 signed off
+     - -3.48 before, 0 after in the stage
+     - -34.6 before, +20.2 after (slow); -12.9, +3.9 (fast) in the stage
+     - not reached
      - 0 in the router
-     - ``closure_first.rst``
+     - ``eco.rst``
+   * - ``se-A``
+     - ``03ebb78ce729``
+     - slew repair of the test-enable nets on ``flow-14``'s tree
+       database, with and without case analysis
+     - 20 buffers added
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``test_enable_slew.rst``
 
-Run ``flow-13`` went through the whole sign-off, whose verdict was SIGNOFF
-FAIL (``signoff_first.rst``); ``signoff.csv`` holds that run's figures, as
-``signoff run --record`` wrote them. The grid's sizes are derived in
+Run ``flow-14`` went through the whole sign-off, whose verdict was
+SIGNOFF FAIL (``signoff_flow14.rst``); ``signoff.csv`` holds that run's
+figures, as ``signoff run --record`` wrote them. Run ``flow-13`` went through it before, also to SIGNOFF FAIL
+(``signoff_first.rst``). The grid's sizes are derived in
 ``power_grid.rst``.

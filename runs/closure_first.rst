@@ -134,20 +134,69 @@ named above. The worst hold paths run from ``scan_in`` ports to the first
 flop of a chain, where the repair before routing left 15 ps of margin on
 placement parasitics.
 
-The ECO's setup repair then stopped on this route after about 15
-minutes::
+The first attempt of the ECO's setup repair stopped on this route with
+``RSZ-0074`` (a changed net's tree could not be built from the global
+routes). The stage now gives changed nets placement parasitics and routes
+the design globally again after its repairs (``eco.rst``).
 
-    [WARNING RSZ-0075] makeBufferedNet failed for driver u_ingest.close_count\[3\]$_DFFE_PP_/QN
-    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_199822_/Y' and net '_140965_' at grid (122835, 73815): found route to 1 pins, expec...
-    Error: eco.tcl, 110 RSZ-0074
+ECO
+---
 
-On ``flow-13``'s route the same script ran to the end, so a net of this
-route has a global route that reaches only one of its pins, and the
-repair cannot rebuild its tree. The cause has not been traced.
+``make flow-eco`` (ECO run ``eco-14``, ``eco.rst``) buffered the five
+``scan_in`` ports that the stitching had joined straight to their chains'
+first flops, repaired setup, then hold in both modes with a 10 ps margin,
+then setup once more, and routed the 578 changed nets again: 0 violations
+after four passes in 1 h 3 min, 47.6 GB at its peak with about 10 GB in
+swap. On the stage's own timing (extraction for the nets it left alone,
+placement parasitics for those it changed) setup went from -60.84 to
++1.98 ps at SS and hold from -34.60 to +20.24 ps at SS and from -12.93 to
++3.86 ps at FF, in both modes.
 
-Not run yet
------------
+Timing after the ECO
+--------------------
 
-The ECO does not run on this route until the RSZ-0074 stop is fixed. The
-final stage, the GDS, the views and the sign-off of this run have not
-run. The run is not signed off.
+``final.tcl`` extracts the routed result again. Its report, in the
+functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO stage, after its repairs
+     - ``final.tcl``, extracted after the reroute
+   * - setup WNS, TNS at SS
+     - +1.98 ps, 0
+     - -19.74 ps, -0.09 ns
+   * - hold WNS at SS
+     - +20.24 ps
+     - -24.21 ps
+   * - hold WNS at FF
+     - +3.86 ps
+     - -9.14 ps
+
+The worst hold path is ``scan_in[11]`` through its new port buffer to the
+``SI`` of ``u_angle_unit.held_tag[1]``, with no delay cell: the ECO timed
+the buffer's long output net on placement parasitics, and its routed
+delay is lower. ``final.tcl`` also counts the port budgets from clock
+arrivals on placement parasitics (the input on that path is launched at
+322.5 ps, against 330.4 ps in the ECO stage, which reads the SDC over the
+extraction), so its port paths differ from sign-off's by a few ps. The worst setup path
+ends at ``u_pair_engine1.u_reduction.cross_lower[3][12]``.
+
+Sign-off
+--------
+
+``make signoff`` then ran on this build folder (``signoff_flow14.rst``):
+SIGNOFF FAIL, with setup -19.7 ps and hold -15.4 ps at SS, slew on the
+test enables of the copied clock gates, IR drop 1.11% and 1.27%, and the
+clock-tree check's skew at 55.0 ps left open. The run is not signed off.
+
+Before that run the stage keys had been rewritten from the committed
+scripts while the databases kept their earlier dates, so ``make`` took
+every stage from synthesis on as out of date. The only key input that had
+changed after its stage ran is ``flow/scripts/load.tcl`` (commit
+``939a766``, committed nine minutes after the floorplan stage ran), which
+added the ECO stage to the list of stages that load a built tree; the
+stages up to the route never load that way. The databases of
+``floorplan`` to ``route`` were therefore dated again in stage order, by
+hand, so that ``make`` took them as current.

@@ -322,25 +322,49 @@ On four threads, with other sessions sharing the machine:
    * - Whole run to the stop
      - 10 min 31 s, 8.6 GB peak resident (``VmHWM``)
 
+After the reroute
+-----------------
+
+Sign-off of the result (run ``flow-14``, ``signoff_flow14.rst``) reads
+setup -19.7 ps at SS and hold -15.4 ps at SS, -5.2 ps at TT and -0.9 ps at
+FF in the functional mode, against +1.98 and +3.86 ps in the stage. The
+worst hold path is ``scan_in[11]`` through its new port buffer straight to
+the ``SI`` of ``u_angle_unit.held_tag[1]``: the stage timed the buffer's
+long output net on placement parasitics, and the route gives it less
+delay, so the hold repair saw it above its margin and placed no delay
+cell. The worst setup path ends at
+``u_pair_engine1.u_reduction.cross_lower[3][12]`` through nets that the
+repair did not change. The detailed router reworks the whole die in its
+first two passes, so nets near the changed ones can move.
+
+A second round of the same repair on the new extraction would start from
+these few paths, but each round costs an hour of detailed routing on this
+die. The fixes taken forward instead move the causes ahead of routing:
+``scan_in`` ports are buffered in the tree stage's repair, before its hold
+repair, so no port net is left for the ECO to judge on placement
+parasitics.
+
 Not run or not checked
 ----------------------
 
-- The detailed reroute, fill and extraction of the ECO's result, so the
-  router's time and memory for it are not known, nor how far the hold
-  repair's 10 ps margin covers routed parasitics. Sign-off was not run on
-  the result.
-- Removal in ``scan_shift`` (-89.0 ps at the slow corner in sign-off, on
-  the reset synchronizer flops) is not repaired. The stage times the
-  functional mode only, where those paths carry no hold or removal check.
-- Hold at the typical corner (-96.0 ps in sign-off) is not timed in the
-  flow, which loads the slow and fast corners only.
-- The session reports 1,467 drivers without parasitics before the repair.
-  These were not examined.
-- The peak memory of the extraction session was not recorded.
+- A second ECO round on the rerouted result.
+- The stage times the slow and fast corners only; sign-off's typical
+  corner (-5.2 ps of hold) is not loaded in the flow.
+- Whether the guides read back from the database form loops, as the
+  ``RSZ-0074`` walk suggests, was not checked.
+- The electrical report of the stage lists 871 pins over the slew limit,
+  867 of them the test enables of copied clock gates, which the repair
+  leaves alone because case analysis holds them constant
+  (``test_enable_slew.rst``); the stage does not stop on them.
 - The ``DRT-1231`` retry and the skip of the reroute when nothing changed
   have not run.
+- The session reports 1,821 drivers without parasitics on the route of
+  ``flow-14``: 1,717 dummy loads of the clock tree, 68 unused SRAM
+  outputs, 22 unused AXI4-Lite inputs, and 11 delay buffers and 3 leaf
+  buffers of the clock tree whose outputs have no wire. The last 14 were
+  not traced.
 
-On the route of run ``flow-14`` the setup repair stopped with RSZ-0074 on
-a net whose global route reaches one of its ten pins
-(``closure_first.rst``), so the ECO has not yet run to the end on any
-route.
+Of the items that the first version left open on ``flow-13``, the reroute,
+its time and memory, removal in ``scan_shift`` (now timed and repaired in
+both modes) and the drivers without parasitics are settled above; hold at
+the typical corner and the extraction session's peak memory are not.

@@ -24,93 +24,94 @@ edge; the red square is the sensor keep-out. The routed metal of run
 ## Targets and results
 
 Figures come from the runs named in `runs/README.rst` and from the
-testbench. Runs `flow-9` to `flow-13` are on the current RTL
-(`03ebb78ce729`, SHA-256 of `rtl/*.v`); `flow-13` rebuilt `flow-11` from an
-empty build folder with the same figures and went on to GDS and the whole
-sign-off (`runs/signoff_first.rst`). Sign-off times each mode at each
-corner alone; the partition is one level, so its timing is the flat
-timing. Every path through an SRAM rests on the kit's typical-only SRAM
-views, so those figures are estimates. The verdict of that run is SIGNOFF
-FAIL: the partition is not signed off.
+testbench, on the RTL `03ebb78ce729` (SHA-256 of `rtl/*.v`). Run `flow-14`
+rebuilt the partition from synthesis with the closure changes, took its
+route through the ECO stage (run `eco-14`) and through the whole sign-off
+at commit `8834588` (`runs/signoff_flow14.rst`). Sign-off times each mode
+at each corner alone; the partition is one level, so its timing is the
+flat timing. Every path through an SRAM rests on the kit's typical-only
+SRAM views, so those figures are estimates. The verdict of that run is
+SIGNOFF FAIL: the partition is not signed off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| die area (frozen outline) | 67,090 um2 | 289.602 x 231.660 um (67,089 um2), core 287.442 x 229.500 um (1.08 um margin) | run `flow-13`, `make check-floorplan` |
-| starting utilization, aspect | 46%, width 1.25 x height | 46.1%, 1.2501 | run `flow-13`, `make check-floorplan` |
-| utilization, routed | | 50% (32,994 um2 of standard cells; 222,882 cells, 530,818 with fillers) | run `flow-13`, `final.tcl` |
-| setup, slow corner (SS) | 0 ps | WNS -42.8 ps, TNS -2.65 ns, 201 of 43,229 endpoints (pair-engine reduction) | `signoff` `slack`, run `flow-13` |
-| hold, func mode | 0 ps | -106.6 ps at SS, -96.0 at TT, -90.9 at FF (scan inputs between gated and ungated registers) | `signoff` `slack`, run `flow-13` |
-| removal, scan_shift mode | 0 ps | -89.0 ps at SS on the four reset synchronizer flops from `rst_n` | `signoff` `slack`, run `flow-13` |
-| clock insertion, skew (slow) | 320 ps, 30 ps | `clk` 382.3 ps mean, 257.7 ps earliest to latest; `cfg_clk` 395.2 ps, 72.3 ps | `make flow-check-clocks`, run `flow-13` |
-| `cfg_clk` to `clk` mean arrival | within 30 ps | +12.9 ps slow, -4.3 ps fast | `make flow-check-clocks`, run `flow-13` |
-| global-route overflow, central network | 0 | 0 (0 in the whole core) | `make flow-check-overflow`, run `flow-13` |
-| detailed-route violations | 0 | 0 after eight passes | run `flow-13`, `runs/route_first.rst` |
-| DRC (kit deck) | 0 | 0 judged markers in the check's sample of 140 of the die's 696 windows; 71,955 markers in 16 rules that stock blocks break too are not judged | `signoff` `drc`, run `flow-13` |
-| LVS (traced from the GDS) | clean | passes | `signoff` `lvs`, run `flow-13` |
-| power | | 122.7 mW on the workload at 1.125 GHz (internal 88.2, switching 32.8, leakage 1.7), 40.7 mW of it the SRAMs' Liberty estimate; summed from the check's instance table | `signoff` `power`, run `flow-13` |
-| static IR drop | 1.0% per rail | 1.13% VDD, 1.20% VSS, at the column store's bank 1 SRAM | `signoff` `ir`, run `flow-13` |
-| SLVT share | 35% of cells | 8.1% (18,112 of 222,882) | `make flow-check-final`, run `flow-13` |
-| scan | 16 chains | 15 of 1,401 or 1,402 on `clk`, 1 of 57 on `cfg_clk`; the shift simulation of the routed netlist passes (23,794 bits) | `make scan-sim-final`, run `flow-13` |
+| die area (frozen outline) | 67,090 um2 | 289.602 x 231.660 um (67,089 um2), core 287.442 x 229.500 um (1.08 um margin) | run `flow-14`, `make flow-check-final` |
+| starting utilization, aspect | 46%, width 1.25 x height | 46.3%, 1.2501 | run `flow-14`, `make flow-check-final` |
+| utilization, routed | | 51.7% (29,442 um2 of standard cells, 4,448 um2 of SRAMs; 224,957 cells) | `signoff` `placement`, run `flow-14` |
+| setup, slow corner (SS) | 0 ps | WNS -19.7 ps, TNS -0.09 ns, 15 of 43,697 endpoints (pair-engine reduction) | `signoff` `slack`, run `flow-14` |
+| hold, both modes | 0 ps | -15.4 ps at SS, -5.2 at TT, -0.9 at FF, on one path (`scan_in[11]` to its chain's first flop) | `signoff` `slack`, run `flow-14` |
+| removal, both modes | 0 ps | met | `signoff` `slack`, run `flow-14` |
+| clock insertion (SS) | 400 ps | `clk` 359.1 ps mean; `cfg_clk` 354.2 ps | `signoff` `clocks`, run `flow-14` |
+| clock skew, `clk` registers and SRAM pins (SS) | 50 ps | 55.0 ps (337.5 to 392.5 ps nominal) | `make flow-check-clocks`, run `flow-14` |
+| port registers from the mean arrival | 44.5 ps | 25.9 ps at SS, 16.0 at TT, 11.4 at FF in func | `signoff` `clocks`, run `flow-14` |
+| clock slew at TT | 60 ps | 35.0 ps | `signoff` `clocks`, run `flow-14` |
+| `cfg_clk` to `clk` mean arrival | within 30 ps | -5.0 ps slow, -8.6 ps fast | `make flow-check-clocks`, run `flow-14` |
+| slew | 320 ps | 825 pins over at SS, all on the test enables of copied clock gates (worst 1.85 ns) | `signoff` `electrical`, run `flow-14` |
+| port buffers | every port | every port | `signoff` `electrical`, run `flow-14` |
+| global-route overflow, central network | 0 | 0 (0 in the whole core) | `make flow-check-overflow`, run `flow-14` |
+| detailed-route violations | 0 | 0 after eight passes; 0 after the ECO's reroute | runs `flow-14`, `eco-14` |
+| DRC (kit deck) | 0 | 0 judged markers in the check's sample of 140 of the die's 696 windows; 74,005 markers in 15 rules that stock blocks break too are not judged | `signoff` `drc`, run `flow-14` |
+| LVS (traced from the GDS) | clean | passes | `signoff` `lvs`, run `flow-14` |
+| rtl check | every next state | 21,014 of 21,403 proved, the rest with no difference in 20,000 random cycles; 951 of 951 SRAM inputs | `signoff` `rtl`, run `flow-14` |
+| power | | 145.3 mW on the workload at 1.125 GHz (internal 107.7, switching 35.7, leakage 1.9; clock network 42.3, SRAMs' Liberty estimate 40.7) | `signoff` `power`, run `flow-14` |
+| static IR drop | 1.0% per rail | 1.11% VDD, 1.27% VSS, at two of the clock tree's `BUFx24` delay buffers | `signoff` `ir`, run `flow-14` |
+| SLVT share | 35% of cells | 9.0% (20,274 of 224,957) | `make flow-check-final`, run `flow-14` |
+| scan | 16 chains | 15 of 1,398 or 1,399 on `clk`, 1 of 57 on `cfg_clk`; the shift simulation of the routed netlist passes (23,747 bits) | `make scan-sim-final`, run `flow-14` |
 | cycles per matrix, sustained | 250 at `LANES = 1` | 230 | bench run `workload` |
 | matrices per 0.5 ms slot | 281 cycles per matrix | 230 | bench run `workload` |
 | step loop | 66 cycles | 55 | `scripts/step_loop.sh` |
-| synthesized cells | 400,000 (the planned ceiling; about 200,000 planned) | 197,585 (buffers and ties aside; 204,310 in all) | `signoff` `size` on the synthesis of run `flow-13` |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors in `tb/README.rst`) | `make mutants` |
+| synthesized cells | 400,000 (the planned ceiling; about 200,000 planned) | 199,824 (buffers and ties aside; 206,484 in all) | `signoff` `size`, run `flow-14` |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors in `tb/README.rst`) | `make mutants`, `signoff` `mutants` |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | `make coverage` |
 | testbench | 12 runs, BENCH PASS | 12 of 12 pass; on the synthesized and routed netlists too (`gatesim`, 24 of 24) | `make bench`, `signoff` `gatesim` |
 | four-state reset | no control output unknown | passes | `make fourstate` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass; `slack`, `clocks`, `electrical`, `ir` and `rtl` fail, `size` and `goals` are open (`structure`, `crossings` and `sdc` failed on the configuration and pass since) | run `flow-13`, `runs/signoff_first.rst` |
+| own checks as faults | each seen to fail | 7 of 8; the clock-tree fault cannot be shown while the check fails on the route | `signoff` `faults`, run `flow-14` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; `slack`, `electrical` and `faults` fail, `ir` is open (`rtl` and `clocks` fail only on pending rows that are now removed) | run `flow-14`, `runs/signoff_flow14.rst` |
 
 ## Status
 
 The partition has been built from RTL to GDS and through the whole
-sign-off once (run `flow-13`, `runs/signoff_first.rst`), and is not signed
-off: that verdict was SIGNOFF FAIL. The table above gives that run's
-figures. The specification, the bit-exact model with its double-precision
-check, the full RTL at one lane, the testbench, the constraints of both
-modes and the flow through scan, clock trees, routing, ECO, GDS and views
-are in place. The testbench, coverage, mutant, four-state, scan-shift and
-step-loop checks pass, and so do sign-off's equivalence, gate-level
-simulation, DRC (on its sample of windows), LVS, routing, grid,
-placement, power and parasitics checks.
+sign-off twice, and is not signed off: both verdicts were SIGNOFF FAIL.
+The table above gives run `flow-14`'s figures, against `flow-13`'s in
+`runs/signoff_flow14.rst`. Between the two, hold went from -106.6 to
+-15.4 ps, setup from -42.8 to -19.7 ps, and the rtl, clocks, removal and
+port-buffer items were closed.
 
-Run `flow-14` (`runs/closure_first.rst`) carries every closure change
-judged before routing, and has been routed with no violations in 1 h 47
-min. On its route's extracted parasitics hold reads -34.6 ps at SS and
--12.9 ps at FF (`flow-13`: -106.6 and -90.9) and setup -60.8 ps, before the
-ECO. The ECO's setup repair stops on this route with RSZ-0074 (a net
-whose global route reaches one of its ten pins), so its final stage and
-sign-off have not run, and none of its figures is signed off. The changes, each with its record:
+The changes of run `flow-14`, each with its record:
 
 - Synthesis keeps the RTL's register names, so that the rtl check pairs
   them (`runs/synthesis_names.rst`).
 - The outline is frozen in the floorplan script, and the floorplan check
   fails on any other die or core.
-- The grid has M7 at a 1.8 um pitch over the column store, sized with an
-  analysis calibrated to sign-off's drop on run `flow-13`
+- The grid has M7 at a 1.8 um pitch over the column store
   (`runs/power_grid.rst`).
 - Every data port has a buffer of its own.
 - The clock tree is built from its sinks, with the SRAM clock pins on it
-  and the clock gates copied among their registers: 31.6 ps of skew and
-  392.3 ps of mean insertion at the tree stage (`runs/clock_tree_sinks.rst`).
+  and the clock gates copied among their registers (`runs/clock_tree_sinks.rst`).
 - The scan chains are ordered again on the tree, and hold and removal are
   repaired in both modes at once before routing (`runs/hold_repair.rst`).
-- The ECO repairs on the route's extracted parasitics and reroutes only
-  the nets that changed (`runs/eco.rst`).
+- The ECO repairs on the route's extracted parasitics in both modes and
+  routes again only the nets that changed (`runs/eco.rst`).
 
-Open items, each listed in `signoff/pending` with its `flow-13` figure and
-what `flow-14` changed:
+Open items, each in `signoff/pending` with its figure and cause:
 
-- setup, hold and removal slack;
-- clock port skew and clock slew;
-- slew on three pins and unbuffered ports;
-- static IR drop;
-- the rtl check, which on the synthesized netlist of `flow-14` leaves 323
-  next states unproved, all behind 84 constant or unloaded register bits
-  that synthesis removes.
+- setup (-19.7 ps) and hold (-15.4 ps on one path): the ECO judged the
+  nets it changed on placement parasitics;
+- slew on the test enables of the copied clock gates, which the repair
+  left alone under case analysis (`runs/test_enable_slew.rst`);
+- static IR drop (1.11% and 1.27%), now worst at the clock tree's
+  `BUFx24` delay buffers;
+- clock skew on the route (55.0 ps against 50), and with it the clock-tree
+  fault.
 
-Detailed routing still holds about 47 GB (`runs/route_memory.rst`). The
-rail vias and the allocator are not what drives it.
+The scripts after commit `8834588` buffer the `scan_in` ports in the tree
+stage's repair, lift the case analysis for every `repair_design`, and read
+the SDC over the extraction in the final stage. They have been run up to
+the tree stage only (`runs/test_enable_slew.rst`), and differ from the
+scripts of run `flow-14` in those stages.
+
+Detailed routing holds about 47 GB (`runs/route_memory.rst`); the ECO's
+reroute reworks the whole die and holds as much.
 
 ## RTL freeze
 
