@@ -202,9 +202,13 @@ reviewed in the same way.
        skip the reroute when nothing changed. Until then the repairs happen
        before routing with margins from the first pass, and the ECO stays
        out of the chain.
-     - the ECO's run record (``runs/eco.rst``): repairs on both corners'
-       extracted parasitics shown on the first pass's route; the rerouted
-       share, time and memory of a full ECO are planned
+     - the ECO's run record (``runs/eco.rst``): on run ``flow-14`` the
+       stage in the chain repaired on the extraction in both modes, kept
+       417 sampled untouched nets' extraction, and rerouted 578 of 224,190
+       nets with 0 violations in 1 h 3 min (47.6 GB); the router still
+       reworks the whole die, and sign-off of the result
+       (``runs/signoff_flow14.rst``) left setup -19.7 ps and hold -15.4 ps
+       on nets the ECO had judged on placement parasitics
    * - CR-3
      - The floorplan sized the core from each netlist, and the frozen die
        had about 36 um2 of headroom to the next row step, so a pipeline
@@ -223,8 +227,10 @@ reviewed in the same way.
      - The flow times and repairs shift from a constraint set of its own
        with ``scan_en`` and ``test_mode`` left free. The mode constraints
        for sign-off are unchanged.
-     - the repair stage times both modes at once (``runs/hold_repair.rst``);
-       removal and hold in ``scan_shift`` at sign-off are planned
+     - the repair stage and the ECO time both modes at once
+       (``runs/hold_repair.rst``, ``runs/eco.rst``); sign-off of run
+       ``flow-14`` met removal in both modes, and its one hold miss in
+       ``scan_shift`` is the same path as in ``func``
    * - CR-5
      - The reinforcement of the grid over the west SRAMs would have been
        sized by a hand calculation that gives half the drop sign-off
@@ -235,4 +241,6 @@ reviewed in the same way.
        before routing. New M6 to M7 connections keep the 78 nm cut pitch.
      - the calibrated analysis (``runs/power_grid.rst``, ``make
        flow-check-ir``, which must reject a grid with straps removed);
-       sign-off's IR check on the reinforced grid is planned
+       sign-off of run ``flow-14`` on the reinforced grid read 1.11% and
+       1.27%, now worst at two clock-tree delay buffers away from the
+       column store, so the grid near those is not yet sized

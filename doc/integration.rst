@@ -8,8 +8,8 @@ that rate on ``cfg_clk``, and contains nine SRAM macros. This note gives what
 you need to place, connect, time and test the partition from its hand-off
 views.
 
-The views and every figure below come from run ``flow-13``, the first
-routed partition, which is **not signed off**: its sign-off ended in SIGNOFF
+The views and every figure below come from run ``flow-14``, the partition
+after its ECO, which is **not signed off**: its sign-off ended in SIGNOFF
 FAIL (see `Sign-off status`_). The views will be rebuilt from the
 closure's final database, and the figures change with it.
 
@@ -68,18 +68,21 @@ paths between the clocks.
 Both pins enter on M5 near the middle of the south edge. Balance the SoC's
 registers on the partition's interfaces to the mean insertion delay below.
 
-.. list-table:: Mean clock arrival at the registers (run ``flow-13``, sign-off ``clocks``)
+.. list-table:: Mean clock arrival at the registers (run ``flow-14``, sign-off ``clocks``)
    :header-rows: 1
 
    * - Clock
      - SS
+     - TT
      - FF
    * - ``clk``
-     - 382.3 ps
-     - 256.8 ps
+     - 359.1 ps
+     - 283.4 ps
+     - 243.5 ps
    * - ``cfg_clk``
-     - 395.2 ps
-     - 248.1 ps
+     - 354.2 ps
+     - 275.9 ps
+     - 232.1 ps
 
 Each timing model also carries the earliest and latest register arrival of
 each clock as its minimum and maximum clock tree path, and its setup, hold
@@ -148,10 +151,11 @@ driving cell, so that the SoC times its own drivers, and with the clock
 pins at the transition that a ``BUFx4_ASAP7_75t_L`` gives on them (54 ps
 at SS, 28 ps at FF). Their setup and hold values already contain the
 partition's 5% derate on its internal paths, so apply your derate to the
-models' delay arcs only, as OpenSTA does. In the read-back of run
-``views-2`` the models were within 15 ps of the partition's own timing
-where they were optimistic, so keep that margin on paths through the
-partition's ports until the views are rebuilt from a signed-off database.
+models' delay arcs only, as OpenSTA does. In the read-back of the views
+of run ``flow-14`` (``make flow-views-check``, 24 arcs) the models were
+within 14.7 ps of the partition's own timing at SS and 6.0 ps at FF, so
+keep 15 ps of margin on paths through the partition's ports until the
+views are rebuilt from a signed-off database.
 
 Supply
 ------
@@ -180,20 +184,21 @@ straps. The partition's share of the 3% static drop per rail is 1.0%, and
 the other 2.0% belongs to the SoC's M8 and M9. If your M8 straps lie
 elsewhere or farther apart, the partition's drop changes with them.
 
-.. list-table:: Run ``flow-13``
+.. list-table:: Run ``flow-14``
    :header-rows: 1
 
    * - Figure
      - Value
      - Check
    * - static drop, VDD
-     - 1.13% (1.0% allowed), at the column store's bank 1 SRAM
+     - 1.11% (1.0% allowed), at a clock-tree delay buffer at (81.0, 73.2) um
      - sign-off ``ir``
    * - static drop, VSS
-     - 1.20% (1.0% allowed), at the same SRAM
+     - 1.27% (1.0% allowed), at a clock-tree delay buffer at (17.6, 148.5) um
      - sign-off ``ir``
    * - power on the sustained workload at 1.125 GHz
-     - 122.7 mW, 40.7 mW of it in the SRAMs' Liberty estimate
+     - 145.3 mW, 40.7 mW of it in the SRAMs' Liberty estimate and
+       42.3 mW in the clock network
      - sign-off ``power``
 
 Sensor keep-out
@@ -260,21 +265,21 @@ Every flop except the reset synchronizers is a scan flop (``SDFHx1``, whose
 only output is inverted), stitched into 16 chains by placement. No chain
 crosses a clock domain.
 
-.. list-table:: Chains of run ``flow-13``
+.. list-table:: Chains of run ``flow-14``
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops in each
      - Output against input
-   * - 0 to 12, 14
+   * - 0 to 8, 13
      - ``clk``
-     - 1,402
-     - equal
-   * - 13
-     - ``clk``
-     - 1,401
+     - 1,399
      - inverted
+   * - 9 to 12, 14
+     - ``clk``
+     - 1,398
+     - equal
    * - 15
      - ``cfg_clk``
      - 57
@@ -287,10 +292,10 @@ the test enable of every clock gate, so the gates are open while it is 1.
 ``test_mode`` connects each reset pin straight to its domain's registers,
 which leaves the resets to the tester (the shift simulation holds both
 high). Change the scan inputs and sample the scan outputs while both
-clocks are low. The longest chain needs 1,402 shift cycles. Only shift is timed, with budgets
+clocks are low. The longest chain needs 1,399 shift cycles. Only shift is timed, with budgets
 of 4 ns on every port against the 10 ns period. Capture is not constrained
 or signed off. The shift simulation of the routed netlist of run
-``flow-13`` passed on all 16 chains.
+``flow-14`` passed on all 16 chains.
 
 SRAMs
 -----
@@ -308,7 +313,7 @@ SRAMs' pins and did not see inside them.
 Sign-off status
 ---------------
 
-Run ``flow-13`` went through the whole sign-off in both modes and ended in
+Run ``flow-14`` went through the whole sign-off in both modes and ended in
 SIGNOFF FAIL. The partition is not signed off.
 
 .. list-table::
@@ -318,14 +323,15 @@ SIGNOFF FAIL. The partition is not signed off.
    * - Result
      - Checks
    * - passed
-     - lock, design, bench, coverage, mutants, gatesim, equiv, placement,
-       grid, macros, lvs (traced), routing, drc (on a sample of windows),
-       parasitics, corners, power, exceptions, constrained; structure,
-       crossings and sdc after a correction of the configuration
+     - lock, design, bench, coverage, mutants, gatesim, size, equiv,
+       structure, crossings, placement, macros, grid, routing, power, drc
+       (on a sample of windows), lvs (traced), corners, parasitics, sdc,
+       constrained, exceptions, goals; rtl and clocks pass on the design
    * - failed
-     - slack (setup -42.8 ps at SS, hold -106.6 ps at SS and -90.9 ps at
-       FF, removal -89.0 ps in scan shift), clocks (port registers up to
-       60.7 ps from the mean arrival, clock slew at TT), electrical (36
-       ports without a buffer, three pins over the slew limit), ir, rtl
+     - slack (setup -19.7 ps at SS; hold -15.4 ps at SS, -5.2 ps at TT and
+       -0.9 ps at FF on one path from ``scan_in[11]``), electrical (825
+       pins over the slew limit, all on the test enables of copied clock
+       gates), faults (the clock-tree check fails on the design itself:
+       skew 55.0 ps against 50)
    * - open
-     - size, goals
+     - ir (1.11% VDD, 1.27% VSS)

@@ -195,7 +195,7 @@ Before that run the stage keys had been rewritten from the committed
 scripts while the databases kept their earlier dates, so ``make`` took
 every stage from synthesis on as out of date. The only key input that had
 changed after its stage ran is ``flow/scripts/load.tcl`` (commit
-``939a766``, committed nine minutes after the floorplan stage ran), which
+``939a766``, committed eight minutes after the floorplan stage ended), which
 added the ECO stage to the list of stages that load a built tree; the
 stages up to the route never load that way. The databases of
 ``floorplan`` to ``route`` were therefore dated again in stage order, by
