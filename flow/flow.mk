@@ -124,7 +124,7 @@ flow-scan: $(FLOW_DIR)/scan.odb
 
 # placement
 $(FLOW_DIR)/place.key: $(FLOW_DIR)/scan.key FORCE
-	@$(FLOW_STAMP) $@ $< flow/scripts/place.tcl
+	@$(FLOW_STAMP) $@ $< flow/scripts/place.tcl flow/scripts/ports.tcl
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.key $(FLOW_DIR)/scan.odb
 	$(call FLOW_OPENROAD,place)
@@ -292,7 +292,8 @@ flow-early: $(FLOW_DIR)/place.odb
 
 # clock trees
 $(FLOW_DIR)/cts_tree.key: $(FLOW_DIR)/stitch.key FORCE
-	@$(FLOW_STAMP) $@ $< flow/scripts/cts.tcl flow/scripts/clock_sinks.tcl flow/scripts/clock_typical.tcl
+	@$(FLOW_STAMP) $@ $< flow/scripts/cts.tcl flow/scripts/clock_sinks.tcl flow/scripts/clock_typical.tcl \
+	  flow/scripts/ports.tcl
 
 $(FLOW_DIR)/cts_tree.odb: $(FLOW_DIR)/cts_tree.key $(FLOW_DIR)/stitch.odb
 	$(call FLOW_OPENROAD,cts,$(FLOW_ROUTE_THREADS))
@@ -304,7 +305,7 @@ flow-cts-tree: $(FLOW_DIR)/cts_tree.odb
 # test_mode free, because a clock gate whose SE is held at 1 passes no
 # rising edge in the timer.
 $(FLOW_DIR)/cts.key: $(FLOW_DIR)/cts_tree.key FORCE
-	@$(FLOW_STAMP) $@ $< flow/scripts/cts_repair.tcl flow/scripts/scan_reorder.tcl \
+	@$(FLOW_STAMP) $@ $< flow/scripts/cts_repair.tcl flow/scripts/scan_reorder.tcl flow/scripts/ports.tcl \
 	  flow/constraints/quoll_svd_flow_shift.sdc
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.key $(FLOW_DIR)/cts_tree.odb
@@ -314,7 +315,7 @@ flow-cts: $(FLOW_DIR)/cts.odb
 
 # global routing and the overflow of the central network
 $(FLOW_DIR)/grt.key: $(FLOW_DIR)/cts.key FORCE
-	@$(FLOW_STAMP) $@ $< flow/scripts/grt.tcl
+	@$(FLOW_STAMP) $@ $< flow/scripts/grt.tcl flow/scripts/ports.tcl
 
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.key $(FLOW_DIR)/cts.odb
 	$(call FLOW_OPENROAD,grt,$(FLOW_ROUTE_THREADS))
@@ -343,7 +344,8 @@ flow-route: $(FLOW_DIR)/route.odb
 # It repairs on the route's extracted parasitics and reroutes only the nets
 # whose pins changed or moved.
 $(FLOW_DIR)/eco.key: $(FLOW_DIR)/route.key FORCE
-	@$(FLOW_STAMP) $@ $< flow/scripts/eco.tcl flow/constraints/quoll_svd_flow_shift.sdc
+	@$(FLOW_STAMP) $@ $< flow/scripts/eco.tcl flow/constraints/quoll_svd_flow_shift.sdc \
+	  flow/scripts/ports.tcl
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.key $(FLOW_DIR)/route.odb
 	$(FLOW_CHECK_MEMORY)

@@ -327,6 +327,21 @@ SRAM rests on the kit's typical-only SRAM views and is an estimate.
      - not run
      - not run
      - ``test_enable_slew.rst``
+   * - ``se-B``
+     - ``03ebb78ce729``
+     - the scripts after ``194ad4b`` from placement to global routing, on
+       ``flow-14``'s scan-flop database: case analysis lifted for every
+       slew repair, ``scan_in`` ports buffered in the tree-stage repair
+     - 232,129 after the tree-stage repair
+     - 34,078
+     - 52%
+     - -48.0 after the tree-stage repair, -59.0 at global routing
+     - -1.33, then -7.04
+     - +25.4 slow and +3.0 fast after the tree-stage repair, both modes;
+       -18.3 at global routing
+     - 0
+     - not reached
+     - ``test_enable_slew.rst``
 
 Run ``flow-14`` went through the whole sign-off, whose verdict was
 SIGNOFF FAIL (``signoff_flow14.rst``); ``signoff.csv`` holds that run's

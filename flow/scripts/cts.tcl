@@ -1,6 +1,7 @@
 # Quoll-SVD clock trees
 
 source flow/scripts/load.tcl
+source flow/scripts/ports.tcl
 load_stage stitch
 source flow/scripts/clock_sinks.tcl
 
@@ -97,8 +98,10 @@ detailed_placement
 # A copy shares its gate's enable and test enable, which then reach up to
 # 33 gates across the gate's region (1 ns of slew on the enables of the
 # largest gate in the first trial), so the data nets are repaired here.
+# The test enables are constant under both modes' case analysis, so the
+# case analysis is lifted for the repair (runs/test_enable_slew.rst).
 estimate_parasitics -placement
-repair_design
+repair_design_all
 detailed_placement
 
 # tree

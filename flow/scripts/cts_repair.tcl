@@ -5,6 +5,7 @@
 # safe only while that mode has no corners yet.
 set_mode func
 source flow/scripts/load.tcl
+source flow/scripts/ports.tcl
 
 # scan shift mode
 # The shift constraints are a second mode with corners of their own, so
@@ -171,12 +172,25 @@ report_slacks "on the tree as built" $scenes
 # arrivals.
 source flow/scripts/scan_reorder.tcl
 
-# slew and capacitance
 # The database keeps no dont-use list, so the placement stage's list is
-# given again. The chain nets are new and can be long.
+# given again. The reordered chain nets get parasitics before any repair
+# edits the netlist again (an insertion ahead of the estimate stopped with
+# EST-0104).
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
 estimate_parasitics -placement
-repair_design
+
+# scan_in port buffers
+# The reordering joins each scan_in port straight to its chain's first SI,
+# and a port net with no cell between pin and SI leaves the hold repair no
+# place for a delay cell: on run flow-14 such paths reached -34.6 ps of
+# hold on the route (runs/closure_first.rst). Each gets a buffer here.
+puts "buffered [buffer_input_ports] input ports"
+check_port_buffers
+
+# slew and capacitance
+# The chain nets are new and can be long. Nets held constant by case
+# analysis are repaired too.
+repair_design_all
 
 report_slacks "with the chains on the tree, before the repairs" $scenes
 lassign [cell_counts] cells buffers delay_cells

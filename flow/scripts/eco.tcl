@@ -5,6 +5,7 @@
 # mode is named, which is safe only while that mode has no corners yet.
 set_mode func
 source flow/scripts/load.tcl
+source flow/scripts/ports.tcl
 
 # scan shift mode
 # Shift is repaired here as at the tree stage, from the flow's own shift
@@ -237,52 +238,13 @@ est::set_parasitics_src placement
 # and the stage stops on any port still left without one. The delay cells
 # (HB*) that the hold repair on the trees put between some ports and their
 # buffers are buffers too.
-proc unbuffered_ports {} {
-  set block [ord::get_db_block]
-  set unbuffered {}
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk cfg_clk}} continue
-    set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
-    if {[lsearch -regexp $masters {^TIE}] >= 0} continue
-    foreach master $masters {
-      if {![regexp {^(BUF|HB)} $master]} {
-        lappend unbuffered $bterm
-        break
-      }
-    }
-  }
-  return $unbuffered
-}
-set dbu [$block getDbUnitsPerMicron]
-set port_buffers 0
-foreach bterm [unbuffered_ports] {
-  if {[$bterm getIoType] ne "INPUT"} continue
-  set port_net [$bterm getNet]
-  set loads {}
-  foreach iterm [$port_net getITerms] {
-    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  }
-  set suffix [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
-  set suffix [string trimright $suffix _]
-  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  unset_dont_touch [get_nets [$port_net getName]]
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [$port_net getName] -load_pins $loads \
-    -buffer_name port_buffer_$suffix -net_name ${suffix}_buffered \
-    -location [list [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}] \
-      [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]]
-  incr port_buffers
-}
-set unbuffered [lmap bterm [unbuffered_ports] {$bterm getName}]
-if {[llength $unbuffered] > 0} {
-  error "[llength $unbuffered] ports meet logic with no buffer: [lrange $unbuffered 0 9]"
-}
-puts "ECO: $port_buffers input ports buffered; every data port has a buffer of its own"
+puts "ECO: [buffer_input_ports] input ports buffered"
+check_port_buffers
 
 # electrical and setup repair
 # The setup repair keeps 5 ps of margin for the hold repair's delay cells
 # and for the routed parasitics of the nets that it changes.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_all -slew_margin 10 -cap_margin 10
 report_stage "after repair_design"
 repair_timing_on_placement -setup -setup_margin 5 -repair_tns 100 -max_passes 10
 report_stage "after the setup repair"

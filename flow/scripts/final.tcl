@@ -1,7 +1,12 @@
 # Quoll-SVD final views and reports
 
 source flow/scripts/load.tcl
-load_stage eco
+# The database is read without the SDC, which is read over the extraction
+# below, as sign-off reads it: its port budgets count from the registers'
+# mean clock arrival, which on placement parasitics launched the inputs of
+# run flow-14 7.9 ps earlier than on the extraction.
+read_db $flow_dir/eco.odb
+source $platform_dir/setRC.tcl
 
 set report_dir $flow_dir/reports
 file mkdir $report_dir
@@ -28,6 +33,12 @@ extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_pattern
 write_spef $flow_dir/final.spef
 # The kit has one set of extraction rules, so both corners read the same
 # parasitics, each by name.
+read_spef -corner slow $flow_dir/final.spef
+read_spef -corner fast $flow_dir/final.spef
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+# A port load set after a SPEF is timed wrongly until the SPEF is read again.
 read_spef -corner slow $flow_dir/final.spef
 read_spef -corner fast $flow_dir/final.spef
 

@@ -1,6 +1,7 @@
 # Quoll-SVD global routing
 
 source flow/scripts/load.tcl
+source flow/scripts/ports.tcl
 load_stage cts
 
 # clock wires
@@ -103,7 +104,7 @@ global_route -congestion_iterations 100 -allow_congestion -verbose \
 # the 320 ps limit (run flow-13), 22% over the router's estimate, so slew
 # is repaired here with a 25% margin.
 estimate_parasitics -global_routing
-repair_design -slew_margin 25 -cap_margin 10
+repair_design_all -slew_margin 25 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/grt_congestion_design.rpt

@@ -1,6 +1,7 @@
 # Quoll-SVD placement
 
 source flow/scripts/load.tcl
+source flow/scripts/ports.tcl
 load_stage scan
 
 set block [ord::get_db_block]
@@ -69,23 +70,7 @@ set scan_enable [get_nets -of_objects [get_pins -of_objects [get_cells -of_objec
 set_dont_touch $scan_enable
 
 # ports without a buffer
-set unbuffered {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk cfg_clk}} continue
-  set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
-  if {[lsearch -regexp $masters {^TIE}] >= 0} continue
-  foreach master $masters {
-    if {![regexp {^BUF} $master]} {
-      lappend unbuffered [$bterm getName]
-      break
-    }
-  }
-}
-if {[llength $unbuffered] > 0} {
-  error "[llength $unbuffered] ports meet logic with no buffer: [lrange $unbuffered 0 9]"
-}
-puts "every data port has a buffer of its own"
+check_port_buffers
 
 # electrical and setup repair
 repair_design
@@ -95,9 +80,7 @@ unset_dont_touch $scan_enable
 # buffer the scan enable
 # repair_design leaves a net under case analysis alone, so the case is
 # lifted while scan_en gets its buffer tree.
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+repair_design_all
 detailed_placement
 optimize_mirroring
 check_placement -verbose

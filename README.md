@@ -104,11 +104,14 @@ Open items, each in `signoff/pending` with its figure and cause:
 - clock skew on the route (55.0 ps against 50), and with it the clock-tree
   fault.
 
-The scripts after commit `8834588` buffer the `scan_in` ports in the tree
+The scripts after commit `194ad4b` buffer the `scan_in` ports in the tree
 stage's repair, lift the case analysis for every `repair_design`, and read
-the SDC over the extraction in the final stage. They have been run up to
-the tree stage only (`runs/test_enable_slew.rst`), and differ from the
-scripts of run `flow-14` in those stages.
+the SDC over the extraction in the final stage. Trial `se-B` ran them from
+placement to global routing: no pin over the slew limit, 16 `scan_in`
+ports buffered, hold +25.4 ps at SS and +3.0 ps at FF after the tree-stage
+repair, setup -59.0 ps at global routing (`runs/test_enable_slew.rst`).
+They have not been routed, and differ from the scripts of run `flow-14`
+from placement on.
 
 Detailed routing holds about 47 GB (`runs/route_memory.rst`); the ECO's
 reroute reworks the whole die and holds as much.
