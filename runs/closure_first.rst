@@ -183,6 +183,12 @@ arrivals on placement parasitics (the input on that path is launched at
 extraction), so its port paths differ from sign-off's by a few ps. The worst setup path
 ends at ``u_pair_engine1.u_reduction.cross_lower[3][12]``.
 
+``final.tcl`` now reads the SDC over the extraction. Run on the ECO's
+database of ``flow-14`` in a scratch folder (four threads), it reads
+setup -19.74 ps (TNS -0.09 ns) and hold -15.45 ps at SS, against
+sign-off's -19.74 ps and -15.39 ps; the input on the worst hold path is
+launched at 331.3 ps, as in sign-off.
+
 Sign-off
 --------
 
