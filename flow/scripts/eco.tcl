@@ -243,7 +243,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 
 # rail feeds
 # Every M2 rail gets a V2 stack within one strap pitch (5.4 um) of each of
-# its points, and large clock buffers at the one-sided end of a rail beside
+# its points, and clock-tree cells at the one-sided end of a rail beside
 # an SRAM's halo move past the rail's first stack (rail_feed.tcl). The
 # rerouted nets and the detailed router's first pass over the die take the
 # new shapes into account.
@@ -255,8 +255,12 @@ foreach supply {VDD VSS} {
     error "$supply rails are left with points over 5.4 um from a V2"
   }
 }
-set rail_moves [move_row_end_clock_buffers 0.5 3.0]
-puts "ECO: [llength $rail_moves] cells moved to take clock buffers off the one-sided ends of rails"
+# The bound is 4 um: in trial ir-clock-cells on the tree stage's database,
+# 26 clock-tree cells could not pass their stack within 3 um, among them
+# the trim and leaf buffers at the column store's east edge, and 3 within
+# 4 um; 5 um changed no figure (runs/power_grid.rst).
+set rail_moves [move_row_end_clock_cells 0.5 4.0]
+puts "ECO: [llength $rail_moves] cells moved to take clock-tree cells off the one-sided ends of rails"
 
 # legalize only new, resized and moved cells
 set added_cells 0

@@ -226,7 +226,51 @@ proc slide_past_stack {inst via direction max_move occupants_var} {
   return [concat [list $inst] $shifted]
 }
 
-# Move each clock buffer of drive 12 or more that sits between a rail's
+# The cells of the clock trees: every buffer, inverter and delay cell that
+# the clk or cfg_clk port reaches through such cells, and every clock gate
+# whose CLK pin it reaches, traced on the database's connectivity. Returns
+# a dict of instance name to 1. The tree scripts' own cells (trunk and leaf
+# buffers, delay buffers, trim cells, gate copies) are found whatever their
+# net's signal type: on trial ir-slide the two leaf buffers beside the hot
+# trim cells had been left because their input net was not marked CLOCK.
+proc clock_tree_cells {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set nets {}
+  foreach port {clk cfg_clk} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "rail feed: the clock port $port is missing or unconnected"
+    }
+    lappend nets [$bterm getNet]
+  }
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^ICG} $master]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+      } elseif {![regexp {^(BUF|INV|HB)} $master]} {
+        continue
+      }
+      dict set found [$inst getName] 1
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Move each clock-tree cell (clock_tree_cells) that sits between a rail's
 # end at an SRAM's halo and the rail's first or last stack, farther than
 # limit_um from it, into the nearest free gap of its row past that stack,
 # if that gap lies within max_move_um. On run flow-16, with no such bound,
@@ -234,16 +278,18 @@ proc slide_past_stack {inst via direction max_move occupants_var} {
 # 141 um, which made one gated branch of clk 240 ps late on the reroute.
 # Where no gap lies that near, the buffer slides past the stack and the
 # cells between them shift the other way by its width (on flow-15's route,
-# 123 buffers slid and 7 moved into gaps, with 293 cells shifted and no
-# cell moved more than 3.24 um). The moved instances, shifted cells
-# included, are returned.
+# where the step took only buffers of drive 12 or more, 123 buffers slid
+# and 7 moved into gaps, with 293 cells shifted and no cell moved more than
+# 3.24 um; the worst drop then lay at the trim cells and leaf buffers
+# beside them, so every clock-tree cell is taken now). The moved
+# instances, shifted cells included, are returned.
 # Its rails are then fed from both sides. Rails that end at the core's
 # edge are left: the drop there is low. On run flow-15 the worst VDD drop,
 # 7.54 mV (1.08%), lay at a chain of four BUFx24 delay buffers at the west
 # end of a row beside the column store, 2.4 um from the row's first stack.
 # The fillers must be out; the moved cells stay PLACED. Returns the moved
 # instances.
-proc move_row_end_clock_buffers {limit_um max_move_um} {
+proc move_row_end_clock_cells {limit_um max_move_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set limit [expr {round($limit_um * $dbu)}]
@@ -261,11 +307,11 @@ proc move_row_end_clock_buffers {limit_um max_move_um} {
     dict lappend occupants [$box yMin] [list [$box xMin] [$box xMax] $inst]
   }
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set clock_cells [clock_tree_cells]
+  puts "rail feed: [dict size $clock_cells] clock-tree cells traced from clk and cfg_clk"
   set moved {}
   foreach inst [$block getInsts] {
-    if {![regexp {^BUFx(12|16|24)} [[$inst getMaster] getName]]} continue
-    set input [$inst findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} continue
+    if {![dict exists $clock_cells [$inst getName]]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     set bbox [$inst getBBox]
     set cx [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
