@@ -456,3 +456,82 @@ taken either, for a reason not yet traced (the step also requires the
 buffer's input net to be marked as a clock net in the database). The ECO stage carries the slide from commit
 ``ad0b434`` on; it has not run in a full run yet, and it does not bring
 the drop under 1.0% on its own.
+
+Trial ir-clock-cells
+~~~~~~~~~~~~~~~~~~~~
+
+Run ``flow-18`` began from an empty build folder, so no routed database
+and no sign-off power table of an earlier run was at hand. Trial
+``ir-clock-cells`` therefore ran on ``flow-18``'s tree-stage database
+(``cts.odb``, commit ``1ceb476``) with a power table of its own:
+
+- ``flow/trials/activity_power.tcl`` annotated every cell output with the
+  transition density and duty of sign-off's workload simulation (the
+  ``activity.tcl`` that a ``signoff run --only power,ir`` on the tree
+  builder's database, with the feeds added, wrote before its extraction
+  stopped on the unrouted nets) and wrote each instance's power at the
+  slow corner on placement parasitics: 138.1 mW in all, 40.5 mW of it in
+  the SRAMs (sign-off read 144.8 mW on ``flow-15``'s routed netlist). A
+  first table from the timer's default activity put the worst drop at
+  datapath cells at (188.6, 17.0) um, 1.77%, unlike any sign-off run, and
+  was not used.
+- ``flow/trials/rail_moves.tcl`` applied the ECO's rail feeds and, where
+  named, the clock-cell moves, legalized only the moved cells, and
+  ``flow/scripts/ir_check.tcl`` read the drop with sign-off's feed points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial database
+     - Change
+     - VDD
+     - VSS
+     - Worst instance
+   * - ``cts_m0``
+     - the feeds alone (28 VSS shapes)
+     - 1.07% (7.49 mV)
+     - 1.13% (7.92 mV)
+     - ``delaybuf_130_clk`` (81.0, 73.17 um), ``delaybuf_142_clk``
+       (14.42, 103.14 um)
+   * - ``cts_m1``
+     - the feeds, and every clock-tree cell moved within 3 um
+     - 0.92% (6.46 mV)
+     - 0.97% (6.77 mV)
+     - ``clkbuf_leaf_8_clk`` (14.74, 102.33 um),
+       ``clkbuf_1_1__f__197167__copy_6`` (122.47, 86.94 um)
+   * - ``cts_mm4.0``
+     - the same within 4 um
+     - 0.90% (6.29 mV)
+     - 0.97% (6.77 mV)
+     - ``clkbuf_1_1__f__197167__copy_6`` on both
+   * - ``cts_mm5.0``
+     - the same within 5 um
+     - 0.90% (6.29 mV)
+     - 0.97% (6.77 mV)
+     - as within 4 um
+
+The feeds-alone trial reproduces sign-off's two hot spots of runs
+``flow-15`` and ``flow-17`` at the same cells, within 0.01 points on VDD
+and 0.03 points (high) on VSS, so the table serves for comparing changes.
+The clock-tree cells are now traced from the ``clk`` and ``cfg_clk``
+ports through buffers, inverters, delay cells and clock gates
+(``clock_tree_cells`` in ``rail_feed.tcl``), 6,644 on the tree as built,
+so that the leaf buffers and trim cells beside the BUFx24 chains move too;
+that tracing does not depend on the nets' signal type, which had left the
+two leaf buffers of trial ``ir-slide``. Within 3 um, 26 cells could not
+pass their stack: the rows at the west strip (x < 15.3 um) and at the
+column store's east edge hold several BUFx24 clock buffers side by side,
+and sliding past two of them takes more than 3 um. Within 4 um, 3 stayed,
+and 683 cells moved in all (clock-tree cells and the cells that shift
+beside them), none by more than 4.0 um. The ECO takes 4 um from commit
+``bd4fac6`` on.
+
+The worst point on both rails is then the group of BUFx24 clock-gate
+branches at (117 to 123, 86.7 to 86.9) um in the open core, as in trial
+``ir-feed-move``: eight BUFx24 within 6 um of one VSS rail, between two
+stacks 5.4 um apart, with a regular grid around them (V5 every 5.4 um on
+each M5 strap, M6 every 5.4 um). The drop along that rail falls from
+0.97% at the group to 0.44% at the next stack east, so it is the group's
+own current, and the margin is 0.03 points on VSS. Spreading such groups
+over more rail segments is the next step if sign-off reads over 1.0%
+there; it has not been tried.
