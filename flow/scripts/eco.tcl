@@ -403,15 +403,17 @@ if {[dict size $changed_nets] == 0} {
   }
 
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} break
-    # The error's message is its code alone; the pin is named in the log.
+    # The error's message is its code alone, and the pin is named only in
+    # the router's output, which is copied into a string as it goes. On run
+    # flow-18 the log file did not yet hold the message when the stage read
+    # it, so the stage stopped after an hour of reroute instead of retrying.
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
     set pin_name ""
-    if {[string match *DRT-1231* $message] && [file exists $flow_dir/logs/eco.log]} {
-      set log [open $flow_dir/logs/eco.log]
-      foreach line [split [read $log] "\n"] {
-        regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
-      }
-      close $log
+    if {[string match *DRT-1231* $message]} {
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name
     }
     if {$attempt >= 5 || $pin_name eq ""} {
       error "ECO detailed route: $message"
