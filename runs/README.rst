@@ -478,6 +478,35 @@ SRAM rests on the kit's typical-only SRAM views and is an estimate.
      - not reached
      - 0 in the router
      - ``signoff_flow17.rst``, ``eco.rst``
+   * - ``ir-clock-cells``
+     - ``03ebb78ce729``
+     - the ECO's rail feeds and clock-cell moves on ``flow-18``'s tree-stage
+       database, with a power table from sign-off's workload activity
+     - 683 cells moved within 4 um
+     - not measured
+     - 52%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``power_grid.rst``: IR 0.90% VDD, 0.97% VSS
+   * - ``flow-18``
+     - ``03ebb78ce729``
+     - from an empty build folder to the route at ``1ceb476``, then the ECO
+       at ``bd4fac6``, which stopped in its detailed reroute (``DRT-1231``)
+     - 232,125 at the tree stage; 159 added, 569 resized, 632 moved, 5
+       removed in the ECO
+     - not measured
+     - 52%
+     - -65.28 at global routing; -58.44 on the route's extraction, +0.07
+       after the ECO's repairs (unrouted)
+     - -3.33 on the route's extraction
+     - +19.04 slow, +10.04 fast, both modes, after the ECO's repairs
+       (unrouted)
+     - 0
+     - 0 in the router after the route; the reroute stopped
+     - ``flow18.rst``
 
 Run ``flow-14`` went through the whole sign-off, whose verdict was
 SIGNOFF FAIL (``signoff_flow14.rst``); ``signoff.csv`` holds that run's

@@ -603,3 +603,57 @@ the same step before on ``flow-15``'s final database and SPEF, in the
 functional mode at both corners, against a target of 8 ps: 43 swaps in
 one round took setup from +0.47 to +8.43 ps, with hold unchanged at
 -8.26 ps.
+
+Run flow-18
+-----------
+
+Run ``flow-18`` ran the ECO at commit ``bd4fac6`` on its own route, built
+from an empty build folder (``flow18.rst``), on twelve threads. Its repairs
+ran from 10:06 to 10:27 UTC, at up to 13.0 GB, in the stage's own timing
+on the route's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS at SS (ps)
+     - Hold at SS, both modes (ps)
+     - Hold at FF (ps)
+   * - the route's extraction
+     - -58.44 (TNS -3.33 ns)
+     - -8.54
+     - -4.21
+   * - after the clock tuning (53.7 to 42.4 ps of skew, 119 swaps)
+     - -58.44
+     - -8.54
+     - -4.21
+   * - after the setup repair
+     - +14.31
+     - -8.54
+     - -4.21
+   * - after the hold repair
+     - -0.14
+     - -8.54 (one endpoint)
+     - +0.69
+   * - after 2 delay cells of its own
+     - +0.07
+     - +19.04
+     - +10.04
+   * - after the slew repair and the second setup repair
+     - +0.07
+     - +19.04
+     - +10.04
+
+The rail step added 28 VSS feed shapes and moved 687 cells to take the
+clock-tree cells off the one-sided rail ends (trial ``ir-clock-cells``,
+``power_grid.rst``); 3 clock-tree cells found no place within 4 um. In all
+1,365 cells changed (159 added, 569 resized, 632 moved, 5 removed) and
+2,859 nets (1.27%) were to be rerouted over 65.8% of the die, against
+1,716 nets in ``flow-17``. The detailed reroute ran from 10:27 to 11:28
+UTC: 9,474 violations after its first pass, 673 after its second, and
+it stopped at 20% of the third with ``DRT-1231`` on a pin of an untouched
+net, which the stage did not retry because it could not read the pin's
+name from its log file in time (``flow18.rst``; mended in ``0b19973``,
+not run). No ECO database was saved, so the reroute's figures on the
+extraction, the Vt-swap stage and the sign-off of these repairs are not
+known.

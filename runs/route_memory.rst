@@ -113,6 +113,18 @@ at 80%. Iteration 0 took 29 min and left 43,198 violations. The figures
 match ``flow-14``'s within 1%, so the route's memory and time repeat from
 run to run.
 
+Run flow-18
+-----------
+
+Run ``flow-18`` routed the same netlist from an empty build folder on
+twelve threads, with the IR trials of ``power_grid.rst`` (two to four
+threads, up to about 6 GB) running beside it for part of the first
+iteration: 1 h 39 min 14 s (18 h 4 min of CPU), 0 violations after seven
+passes, and a peak of 45.2 GB in the router's report, with 16.3 GB at 10%
+of iteration 0 and 26.8 GB at 20%, as in ``flow-15``. Up to 3 GB went to
+swap while the trials ran. The ECO's reroute of the same run reached
+47.1 GB in its third pass before it stopped (``flow18.rst``).
+
 Not done
 --------
 
