@@ -39,7 +39,10 @@ SIGNOFF FAIL: the partition is not signed off. Run `flow-17` then took
 cells on the hold endpoints that the repair leaves, rail feeds at the SRAM
 halos and a Vt-swap stage, and through the whole sign-off
 (`runs/signoff_flow17.rst`), and its verdict is SIGNOFF FAIL too;
-rows that name `flow-17` come from it. The partition is not signed off.
+rows that name `flow-17` come from it. Run `flow-18` rebuilt the
+partition from an empty build folder up to the ECO, which stopped in its
+reroute (`runs/flow18.rst`), so no figure below comes from it. The
+partition is not signed off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -79,38 +82,36 @@ rows that name `flow-17` come from it. The partition is not signed off.
 ## Status
 
 The partition has been built from RTL to GDS and through the whole
-sign-off three times, and is not signed off. Run `flow-15`
-(`runs/signoff_flow15.rst`) closed setup (WNS +0.5 ps at SS, from -19.7
-in `flow-14`), slew and the routed clock skew (41.6 ps, from 55.0). Its
-verdict is SIGNOFF FAIL: `slack` fails on hold and on a pending row for
-setup that no longer fails, `electrical` on a pending row for slew that
-no longer fails (both rows are now removed), and `ir` and `faults` are
-open. Its changes, each with its record:
+sign-off four times (runs `flow-13`, `flow-14`, `flow-15` and `flow-17`),
+and is not signed off. The latest sign-off, run `flow-17`
+(`runs/signoff_flow17.rst`), met setup (+10.2 ps at SS) and hold (+19.1 ps
+at SS, +8.8 ps at FF) in both modes at every corner, passed DRC and LVS,
+and ended in SIGNOFF FAIL on two open items, each in `signoff/pending`
+with its figure and cause:
 
-- The tree stage removes the clock buffers that its leaf trimming leaves
-  with no load, and keeps the tree builder's dummy loads
-  (`runs/clock_delay_buffers.rst`).
-- The tree stage's repair buffers the `scan_in` ports before its hold
-  repair, and every slew repair lifts the case analysis on `scan_en` and
-  `test_mode` (`runs/test_enable_slew.rst`).
-- The ECO stage tunes the `clk` skew on the route's extraction by swapping
-  the Vt of clock cells, which keeps every wire, and repairs setup with
-  22 ps of margin (`runs/clock_tuning.rst`, `runs/eco.rst`).
+- slew at one pin, the input of the ECO's delay cell on the `scan_in[4]`
+  path (378.1 ps at SS against 320). The ECO has repaired slew again after
+  its delay cells since commit `f16ea53`, with a 20% margin; that has not
+  been through sign-off.
+- static IR drop, 1.08% on VDD and 1.10% on VSS against 1.0%, at clock-tree
+  cells at the one-sided ends of rails beside the SRAM halos. Since commit
+  `bd4fac6` the ECO moves every clock-tree cell off those rail ends; trial
+  `ir-clock-cells` on the tree stage's database read 0.90% and 0.97% with
+  that step (1.07% and 1.13% without it), and the worst point is then a
+  group of clock-gate branches in the open core (`runs/power_grid.rst`).
+  That has not been through sign-off either.
 
-Open items, each in `signoff/pending` with its figure and cause:
+Run `flow-18` (`runs/flow18.rst`) rebuilt the partition from an empty
+build folder to the routed database in 2 h 41 min as one `make` command,
+and took it through the ECO's repairs (setup +0.07 ps, hold +19.04 ps at
+SS and +10.04 ps at FF before the reroute), but the ECO's detailed
+reroute stopped after an hour on a pin without access (`DRT-1231`) that
+the stage failed to retry. Commit `0b19973` mends the retry; it has not
+run through a whole reroute. A run from an empty build folder through
+sign-off takes about 6 h on this machine.
 
-- hold on one path, `scan_in[4]` through its port buffer to the `SI` of
-  its chain's first flop (-9.4 ps at SS, -2.0 ps at TT), which the ECO's
-  hold repair reported and left without a delay cell, for a reason not yet
-  traced;
-- static IR drop (1.08% on VDD, 1.26% on VSS), at two of the clock
-  tree's `BUFx24` delay buffers;
-- the clock-tree fault, whose clean run on the tree stage's database
-  fails on one clock pin's slew (68.6 ps at TT), which the global-route
-  stage mends.
-
-Detailed routing holds about 47 GB (`runs/route_memory.rst`); the ECO's
-reroute reworks the whole die in its first pass and holds as much.
+Detailed routing holds about 45 to 48 GB (`runs/route_memory.rst`); the
+ECO's reroute reworks the whole die in its first pass and holds as much.
 
 ## RTL freeze
 
