@@ -8,10 +8,13 @@ that rate on ``cfg_clk``, and contains nine SRAM macros. This note gives what
 you need to place, connect, time and test the partition from its hand-off
 views.
 
-The views and every figure below come from run ``flow-14``, the partition
-after its ECO, which is **not signed off**: its sign-off ended in SIGNOFF
-FAIL (see `Sign-off status`_). The views will be rebuilt from the
-closure's final database, and the figures change with it.
+The figures below come from run ``flow-14``, the partition after its ECO,
+which is **not signed off**: its sign-off ended in SIGNOFF FAIL (see
+`Sign-off status`_). The latest sign-off, run ``flow-17``, built the views
+again and read them back, but its figures for these notes were not
+recorded, so the tables still give ``flow-14``'s. The views will be
+rebuilt from the closure's final database, and the figures change with
+it.
 
 Hand-off views
 --------------
@@ -313,8 +316,17 @@ SRAMs' pins and did not see inside them.
 Sign-off status
 ---------------
 
-Run ``flow-14`` went through the whole sign-off in both modes and ended in
-SIGNOFF FAIL. The partition is not signed off.
+The latest sign-off, run ``flow-17``, ended in SIGNOFF FAIL, and the
+partition is not signed off. It met setup (+10.2 ps at SS) and hold
+(+19.1 ps at SS, +15.3 ps at TT and +8.8 ps at FF) in both modes, passed
+DRC and LVS, and failed on one pin over the slew limit (378.1 ps at SS at
+the input of a delay cell on the ``scan_in[4]`` path) and on static IR
+drop (1.08% on VDD and 1.10% on VSS against the partition's 1.0%). Power
+on the sustained workload was 144.8 mW. A later run, ``flow-18``, stopped
+in its ECO before sign-off.
+
+Run ``flow-14``, from which the figures above come, went through the
+whole sign-off in both modes and ended in SIGNOFF FAIL:
 
 .. list-table::
    :header-rows: 1
