@@ -91,3 +91,19 @@ The Vt-swap stage, the final stage, the GDS, the hand-off views, the
 project's own checks of the routed partition and ``signoff run`` did not
 run. The record of run ``flow-17`` (``signoff_flow17.rst``) stays the
 latest sign-off, and its figures stay in the README.
+
+Second ECO attempt
+------------------
+
+``make flow-eco`` ran again at commit ``0b19973`` on the same route, from
+11:54 UTC. Its repairs gave the same figures (1,365 cells changed, 2,859
+nets to reroute). The reroute met ``DRT-1231`` on the same pin in its
+third pass, and this time the stage read the pin from the router's
+output, removed the wires of its net (``_006212_``) and routed again. The
+second attempt's passes left 10,145, 1,354, 1,103, 696 and then 673
+violations, and its passes from the seventh to the 66th all left 673, so
+the route was not converging; it was stopped at 14:31 UTC. The retry
+itself works; the 673 violations that neither attempt clears past the
+second pass are not yet traced (the router's DRC report of the stopped
+run was not read), and the ECO stage has not yet given a routed database
+with the clock-cell moves.

@@ -106,8 +106,10 @@ build folder to the routed database in 2 h 41 min as one `make` command,
 and took it through the ECO's repairs (setup +0.07 ps, hold +19.04 ps at
 SS and +10.04 ps at FF before the reroute), but the ECO's detailed
 reroute stopped after an hour on a pin without access (`DRT-1231`) that
-the stage failed to retry. Commit `0b19973` mends the retry; it has not
-run through a whole reroute. A run from an empty build folder through
+the stage failed to retry. Commit `0b19973` mends the retry, which then
+worked in a second attempt, but that reroute stayed at 673 violations for
+60 passes and was stopped (`runs/flow18.rst`); the cause is not yet
+traced. A run from an empty build folder through
 sign-off takes about 6 h on this machine.
 
 Detailed routing holds about 45 to 48 GB (`runs/route_memory.rst`); the
