@@ -44,7 +44,7 @@ FLOW_OPENROAD = FLOW_DIR=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) \
 FLOW_COMMON := flow/scripts/load.tcl $(FLOW_SDC)
 
 .PHONY: flow flow-synth flow-synth-hier flow-floorplan flow-pdn flow-scan \
-  flow-sources flow-place flow-cts-tree flow-cts flow-grt flow-route flow-eco flow-eco-vt flow-final flow-gds flow-views flow-views-check flow-check-overflow flow-check-overflow-bad flow-check-final flow-check-clocks flow-check-clocks-bad flow-check-clocks-tree flow-regions flow-check flow-check-bad-pin flow-check-bad-outline flow-check-ir flow-check-ir-bad flow-early flow-clean \
+  flow-sources flow-place flow-cts-tree flow-cts flow-grt flow-route flow-eco-repair flow-eco flow-eco-vt flow-final flow-gds flow-views flow-views-check flow-check-overflow flow-check-overflow-bad flow-check-final flow-check-clocks flow-check-clocks-bad flow-check-clocks-tree flow-regions flow-check flow-check-bad-pin flow-check-bad-outline flow-check-ir flow-check-ir-bad flow-early flow-clean \
   check-floorplan early FORCE
 
 flow: flow-check flow-regions flow-early
@@ -341,16 +341,27 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key $(FLOW_DIR)/grt.odb
 flow-route: $(FLOW_DIR)/route.odb
 
 # timing ECO on the routed database
-# It repairs on the route's extracted parasitics and reroutes only the nets
-# whose pins changed or moved.
-$(FLOW_DIR)/eco.key: $(FLOW_DIR)/route.key FORCE
+# eco.tcl repairs on the route's extracted parasitics, feeds the rails,
+# moves clock-tree cells and removes the wires of the nets that must be
+# routed again (eco_repair.odb); eco_route.tcl reroutes them (eco.odb).
+# The reroute can so be run again without the repairs.
+$(FLOW_DIR)/eco_repair.key: $(FLOW_DIR)/route.key FORCE
 	@$(FLOW_STAMP) $@ $< flow/scripts/eco.tcl flow/constraints/quoll_svd_flow_shift.sdc \
 	  flow/scripts/ports.tcl flow/scripts/clock_sinks.tcl flow/scripts/clock_tune.tcl \
-	  flow/scripts/hold_cells.tcl flow/scripts/rail_feed.tcl flow/scripts/modes.tcl
+	  flow/scripts/hold_cells.tcl flow/scripts/rail_feed.tcl flow/scripts/modes.tcl \
+	  flow/scripts/eco_wires.tcl
 
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.key $(FLOW_DIR)/route.odb
-	$(FLOW_CHECK_MEMORY)
+$(FLOW_DIR)/eco_repair.odb: $(FLOW_DIR)/eco_repair.key $(FLOW_DIR)/route.odb
 	$(call FLOW_OPENROAD,eco,$(FLOW_DETAIL_ROUTE_THREADS))
+
+$(FLOW_DIR)/eco.key: $(FLOW_DIR)/eco_repair.key FORCE
+	@$(FLOW_STAMP) $@ $< flow/scripts/eco_route.tcl flow/scripts/eco_wires.tcl
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.key $(FLOW_DIR)/eco_repair.odb
+	$(FLOW_CHECK_MEMORY)
+	$(call FLOW_OPENROAD,eco_route,$(FLOW_DETAIL_ROUTE_THREADS))
+
+flow-eco-repair: $(FLOW_DIR)/eco_repair.odb
 
 flow-eco: $(FLOW_DIR)/eco.odb
 

@@ -1,4 +1,8 @@
 # Quoll-SVD timing ECO on the routed database
+#
+# Repairs on the route's extraction, feeds the rails and moves clock-tree
+# cells, then removes the wires of the nets to be routed again and saves
+# eco_repair.odb; eco_route.tcl reroutes them.
 
 # Name the functional mode before load.tcl makes the corners (as in
 # cts_repair.tcl): OpenSTA drops its unnamed default mode when the first
@@ -248,8 +252,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 # rerouted nets and the detailed router's first pass over the die take the
 # new shapes into account.
 source flow/scripts/rail_feed.tcl
+set feed_shapes {}
 foreach supply {VDD VSS} {
   set fed [feed_unfed_rails [$block findNet $supply] 5.4]
+  lappend feed_shapes {*}$fed
   puts "ECO: [llength $fed] shapes added to feed the $supply rails"
   if {[report_unfed_rails [$block findNet $supply] 5.4]} {
     error "$supply rails are left with points over 5.4 um from a V2"
@@ -375,78 +381,49 @@ puts [format "ECO: %d of %d nets to reroute (%.2f%%), spanning %d of %d tiles of
   [dict size $changed_nets] $nets [expr {100.0 * [dict size $changed_nets] / $nets}] \
   [dict size $touched] [expr {$columns * $rows}] [expr {100.0 * [dict size $touched] / ($columns * $rows)}]]
 
-# reroute
-# The router can stop on a pin next to a moved cell that it finds without
-# access (DRT-1231), on a net that the ECO did not touch. That net's wires
-# are then removed too and the route is run again, at most five times.
-if {[dict size $changed_nets] == 0} {
-  puts "ECO: nothing changed, no reroute"
-} else {
-  dict for {name net} $changed_nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+# untouched nets whose wires cross a changed area
+# On run flow-18 the reroute stayed at 673 violations for 60 passes, nearly
+# all between a rerouted net and the wire of an untouched net beside a
+# moved or resized cell or across a new feed stack (eco_wires.tcl). Those
+# wires are removed too: within 1 um along the row and 0.3 um across it of
+# each new, resized or moved cell on M1 to M3 (the cells' pins and
+# obstructions are on M1 and M2, and M3 takes their vias), and within
+# 0.2 um of each new feed shape on M2 to M5 (its via stack and strap).
+source flow/scripts/eco_wires.tcl
+set regions {}
+set dbu [$block getDbUnitsPerMicron]
+set cell_dx [expr {round(1.0 * $dbu)}]
+set cell_dy [expr {round(0.3 * $dbu)}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name]} {
+    lassign [dict get $before_cells $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
   }
-  # The whole design is routed globally again, with the layers and the
-  # reduction of grt.tcl (24 s on run flow-14), so that every net, new ones
-  # included, has guides; the nets that keep their wires keep them, and the
-  # detailed router routes those without.
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
-  global_route -congestion_iterations 100 -allow_congestion \
-    -congestion_report_file $report_dir/eco_congestion.rpt
-  report_stage "after the global reroute"
-
-  if {[info exists ::env(ECO_NO_ROUTE)] && $::env(ECO_NO_ROUTE)} {
-    puts "ECO_NO_ROUTE is set: stopping ahead of detailed routing, nothing saved"
-    exit
-  }
-
-  for {set attempt 1} {1} {incr attempt} {
-    # The error's message is its code alone, and the pin is named only in
-    # the router's output, which is copied into a string as it goes. On run
-    # flow-18 the log file did not yet hold the message when the stage read
-    # it, so the stage stopped after an hour of reroute instead of retrying.
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} break
-    set pin_name ""
-    if {[string match *DRT-1231* $message]} {
-      regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name
-    }
-    if {$attempt >= 5 || $pin_name eq ""} {
-      error "ECO detailed route: $message"
-    }
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    set iterm NULL
-    if {$inst ne "NULL"} {
-      set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "ECO detailed route: $message, and pin $pin_name has no net"
-    }
-    set net [$iterm getNet]
-    puts "ECO: [$net getName] loses its wires after: $message"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  if {![design_is_routed]} {
-    error "nets are left unrouted after the ECO"
-  }
-  report_stage "after the detailed reroute"
+  set box [$inst getBBox]
+  lappend regions [list [expr {[$box xMin] - $cell_dx}] [expr {[$box yMin] - $cell_dy}] \
+    [expr {[$box xMax] + $cell_dx}] [expr {[$box yMax] + $cell_dy}] 1 3]
 }
+set feed_margin [expr {round(0.2 * $dbu)}]
+foreach shape $feed_shapes {
+  lassign $shape name x0 y0 x1 y1
+  lappend regions [list [expr {$x0 - $feed_margin}] [expr {$y0 - $feed_margin}] \
+    [expr {$x1 + $feed_margin}] [expr {$y1 + $feed_margin}] 2 5]
+}
+set crossing [nets_crossing_regions $regions $changed_nets]
+puts "ECO: [dict size $crossing] untouched nets have wires in the [llength $regions] changed areas and are rerouted too"
 
-# filler
-# The placer needs fillers of every Vt in the rows, since SLVT cells carry
-# an implant of their own.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-  DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL
-  DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
-
-save_stage eco
+# wires to route again
+# The nets whose pins changed or moved and the crossing nets lose their
+# wires here; eco_route.tcl routes them.
+set removed_wires 0
+foreach nets [list $changed_nets $crossing] {
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed_wires
+    }
+  }
+}
+puts "ECO: wires of $removed_wires nets removed for the reroute"
+save_stage eco_repair
