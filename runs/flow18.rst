@@ -101,9 +101,31 @@ nets to reroute). The reroute met ``DRT-1231`` on the same pin in its
 third pass, and this time the stage read the pin from the router's
 output, removed the wires of its net (``_006212_``) and routed again. The
 second attempt's passes left 10,145, 1,354, 1,103, 696 and then 673
-violations, and its passes from the seventh to the 66th all left 673, so
-the route was not converging; it was stopped at 14:31 UTC. The retry
-itself works; the 673 violations that neither attempt clears past the
-second pass are not yet traced (the router's DRC report of the stopped
-run was not read), and the ECO stage has not yet given a routed database
-with the clock-cell moves.
+violations, and every later pass up to the router's limit of 64 left 673:
+the route did not converge. The detailed route took 1 h 4 min, and the
+stage then placed the filler and saved ``eco.odb`` at 14:25 UTC with the
+673 violations, since it did not count them (the make command ended
+there, after 2 h 33 min). That database is not signed off. The retry
+itself works.
+
+The 673 violations
+------------------
+
+The router's DRC report of the second attempt (``eco_drc.rpt``) was read
+afterwards, with the cell positions of the route's database and of the
+saved one compared in a scratch session: 694 cells moved, 159 new and 688
+resized. 415 violations are on M2, 159 on M3 and 50 on M4; by type, 212
+shorts, 187 end-of-line keep-outs, 122 rechecks, 80 metal spacings, 39
+end-of-line spacings and 33 cut spacings. 353 of the violations' net
+sources are nets that the ECO did not touch (no pin on a changed cell),
+each against a rerouted net or against a moved cell: an ``SDFHx1`` flop
+carries M2 pins and obstructions, so a flop shifted along its row lands
+on the M2 wires of its neighbours. The rest of the untouched wires that
+cause violations cross the new VSS feed stacks at y = 148.5 um (M3 and
+M4 shorts at x = 17.5, 22.9, 28.3 and 33.7 um). The count did not change
+in the router's last 59 passes. A search of the route's database for untouched
+nets with wires within 1 um along the row and 0.3 um across it of a
+changed cell on M1 to M3 found 16,733 nets, among them 281 of the 353
+sources; the other sources lie farther from any changed cell or at the
+feed stacks. Commit ``4157c69`` reroutes such nets too and frees the nets
+at the violations left after a route (``flow/README.rst``).

@@ -107,9 +107,12 @@ and took it through the ECO's repairs (setup +0.07 ps, hold +19.04 ps at
 SS and +10.04 ps at FF before the reroute), but the ECO's detailed
 reroute stopped after an hour on a pin without access (`DRT-1231`) that
 the stage failed to retry. Commit `0b19973` mends the retry, which then
-worked in a second attempt, but that reroute stayed at 673 violations for
-60 passes and was stopped (`runs/flow18.rst`); the cause is not yet
-traced. A run from an empty build folder through
+worked in a second attempt, but that reroute stayed at 673 violations
+from its fifth pass to its limit of 64 and the stage saved the database
+with them. Nearly all are between a rerouted net and the wire of an
+untouched net beside a moved cell or across a new feed stack
+(`runs/flow18.rst`); since commit `4157c69` the ECO reroutes those nets
+too. A run from an empty build folder through
 sign-off takes about 6 h on this machine.
 
 Detailed routing holds about 45 to 48 GB (`runs/route_memory.rst`); the
