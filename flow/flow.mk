@@ -315,7 +315,7 @@ flow-cts: $(FLOW_DIR)/cts.odb
 
 # global routing and the overflow of the central network
 $(FLOW_DIR)/grt.key: $(FLOW_DIR)/cts.key FORCE
-	@$(FLOW_STAMP) $@ $< flow/scripts/grt.tcl flow/scripts/ports.tcl
+	@$(FLOW_STAMP) $@ $< flow/scripts/grt.tcl flow/scripts/ports.tcl flow/scripts/rail_feed.tcl
 
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.key $(FLOW_DIR)/cts.odb
 	$(call FLOW_OPENROAD,grt,$(FLOW_ROUTE_THREADS))

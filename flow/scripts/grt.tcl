@@ -104,6 +104,45 @@ if {$moved_clock_pins > 0} {
   estimate_parasitics -placement
 }
 
+# rail feeds and clock-tree cells at one-sided rail ends
+# Every M2 rail gets a V2 stack within one strap pitch (5.4 um) of each of
+# its points, and clock-tree cells at the one-sided end of a rail beside
+# an SRAM's halo move past the rail's first stack, within 4 um
+# (rail_feed.tcl; trial ir-clock-cells in runs/power_grid.rst: static drop
+# 0.90% on VDD and 0.97% on VSS with the moves, 1.07% and 1.13% without).
+# This comes before routing, so that the router routes around the new
+# shapes and the moved cells. Done in the ECO after the route instead
+# (runs flow-18 and flow-19), it left the wires of untouched nets on the
+# moved flops' M2 pins and across the new stacks, and the reroute did not
+# converge (runs/flow18.rst, runs/flow19.rst). Only the moved cells are
+# legalized.
+source flow/scripts/rail_feed.tcl
+foreach supply {VDD VSS} {
+  set fed [feed_unfed_rails [$block findNet $supply] 5.4]
+  puts "rail feed: [llength $fed] shapes added to feed the $supply rails"
+  if {[report_unfed_rails [$block findNet $supply] 5.4]} {
+    error "$supply rails are left with points over 5.4 um from a V2"
+  }
+}
+set rail_before {}
+foreach inst [$block getInsts] {
+  dict set rail_before [$inst getName] [$inst getLocation]
+}
+set rail_moves [move_row_end_clock_cells 0.5 4.0]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict get $rail_before [$inst getName]] eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "rail feed: [llength $rail_moves] cells moved to take clock-tree cells off the one-sided ends of rails"
+
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 
