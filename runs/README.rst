@@ -507,6 +507,33 @@ SRAM rests on the kit's typical-only SRAM views and is an estimate.
      - 0
      - 0 in the router after the route; the reroute stopped
      - ``flow18.rst``
+   * - ``flow-19``
+     - ``03ebb78ce729``
+     - ``flow-18``'s route through the split ECO of ``4157c69``; its
+       reroute met ``DRT-1231`` twice and was stopped in its third route
+     - as ``flow-18``; 16,376 nets without wires for the reroute
+     - not measured
+     - 52%
+     - +0.07 after the ECO's repairs (unrouted)
+     - not measured
+     - +19.04 slow, +10.04 fast, both modes, after the ECO's repairs
+       (unrouted)
+     - 0
+     - 1,134 and 1,892 after the second passes of the first two routes
+     - ``flow19.rst``
+   * - ``grt-rail``
+     - ``03ebb78ce729``
+     - ``grt.tcl`` of ``be4f7db`` (rail step before routing) on
+       ``flow-18``'s tree-stage database, in a scratch build folder
+     - 683 cells moved
+     - not measured
+     - 52%
+     - -71.00 at global routing
+     - -6.84
+     - -18.49
+     - 0
+     - not routed
+     - ``flow19.rst``
 
 Run ``flow-14`` went through the whole sign-off, whose verdict was
 SIGNOFF FAIL (``signoff_flow14.rst``); ``signoff.csv`` holds that run's

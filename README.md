@@ -41,8 +41,9 @@ halos and a Vt-swap stage, and through the whole sign-off
 (`runs/signoff_flow17.rst`), and its verdict is SIGNOFF FAIL too;
 rows that name `flow-17` come from it. Run `flow-18` rebuilt the
 partition from an empty build folder up to the ECO, which stopped in its
-reroute (`runs/flow18.rst`), so no figure below comes from it. The
-partition is not signed off.
+reroute (`runs/flow18.rst`), and run `flow-19` took that route through a
+new ECO whose reroute was stopped (`runs/flow19.rst`), so no figure below
+comes from either. The partition is not signed off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -99,7 +100,9 @@ with its figure and cause:
   `ir-clock-cells` on the tree stage's database read 0.90% and 0.97% with
   that step (1.07% and 1.13% without it), and the worst point is then a
   group of clock-gate branches in the open core (`runs/power_grid.rst`).
-  That has not been through sign-off either.
+  Since commit `be4f7db` the step runs before the first route, at the
+  start of the global-route stage. That has not been through sign-off
+  either.
 
 Run `flow-18` (`runs/flow18.rst`) rebuilt the partition from an empty
 build folder to the routed database in 2 h 41 min as one `make` command,
@@ -111,9 +114,22 @@ worked in a second attempt, but that reroute stayed at 673 violations
 from its fifth pass to its limit of 64 and the stage saved the database
 with them. Nearly all are between a rerouted net and the wire of an
 untouched net beside a moved cell or across a new feed stack
-(`runs/flow18.rst`); since commit `4157c69` the ECO reroutes those nets
-too. A run from an empty build folder through
-sign-off takes about 6 h on this machine.
+(`runs/flow18.rst`).
+
+Run `flow-19` (`runs/flow19.rst`) took the same route through the ECO
+of commit `4157c69`, which also removes the wires of the untouched nets
+that cross a changed cell or a new feed shape (13,676 of them, 16,376
+nets to route in all). Its reroute met `DRT-1231` twice, each time on
+the M2 scan pin of an `SDFHx1` flop that the ECO had not touched and
+that lay 6 to 9 um from any changed cell, and each retry costs a pass
+over the whole die (37 min) and more; it was stopped in its third route.
+Whether that reroute reaches 0 violations is not known. Commit `be4f7db`
+therefore moves the rail step ahead of the first route (trial
+`grt-rail`: overflow 0, setup -71.00 ps and hold -18.49 ps at global
+route, against -65.28 and -17.97 ps without it), so that the ECO only
+reroutes what its timing repairs change. The cause of `DRT-1231` on
+untouched pins is not known, and the ECO can only retry. A run from an
+empty build folder through sign-off takes about 6 h on this machine.
 
 Detailed routing holds about 45 to 48 GB (`runs/route_memory.rst`); the
 ECO's reroute reworks the whole die in its first pass and holds as much.
