@@ -341,21 +341,19 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key $(FLOW_DIR)/grt.odb
 flow-route: $(FLOW_DIR)/route.odb
 
 # timing ECO on the routed database
-# eco.tcl repairs on the route's extracted parasitics, feeds the rails,
-# moves clock-tree cells and removes the wires of the nets that must be
-# routed again (eco_repair.odb); eco_route.tcl reroutes them (eco.odb).
-# The reroute can so be run again without the repairs.
+# eco.tcl repairs on the route's extracted parasitics and feeds the rails
+# (eco_repair.odb); eco_route.tcl routes every net again (eco.odb). The
+# route can so be run again without the repairs.
 $(FLOW_DIR)/eco_repair.key: $(FLOW_DIR)/route.key FORCE
 	@$(FLOW_STAMP) $@ $< flow/scripts/eco.tcl flow/constraints/quoll_svd_flow_shift.sdc \
 	  flow/scripts/ports.tcl flow/scripts/clock_sinks.tcl flow/scripts/clock_tune.tcl \
-	  flow/scripts/hold_cells.tcl flow/scripts/rail_feed.tcl flow/scripts/modes.tcl \
-	  flow/scripts/eco_wires.tcl
+	  flow/scripts/hold_cells.tcl flow/scripts/rail_feed.tcl flow/scripts/modes.tcl
 
 $(FLOW_DIR)/eco_repair.odb: $(FLOW_DIR)/eco_repair.key $(FLOW_DIR)/route.odb
 	$(call FLOW_OPENROAD,eco,$(FLOW_DETAIL_ROUTE_THREADS))
 
 $(FLOW_DIR)/eco.key: $(FLOW_DIR)/eco_repair.key FORCE
-	@$(FLOW_STAMP) $@ $< flow/scripts/eco_route.tcl flow/scripts/eco_wires.tcl
+	@$(FLOW_STAMP) $@ $< flow/scripts/eco_route.tcl
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.key $(FLOW_DIR)/eco_repair.odb
 	$(FLOW_CHECK_MEMORY)

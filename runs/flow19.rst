@@ -114,3 +114,21 @@ from -58.44 to +0.07 ps). ``make flow-route`` was started on commit
 ``be4f7db`` at 19:47 UTC into the build folder, so that the global-route
 stage and the route run again with the step; its result is not part of
 this record.
+
+The ECO's reroute after this run
+--------------------------------
+
+At this size the router's first pass goes over the whole die whatever
+the number of nets to route (37 min here, against 29 min for the first
+pass of ``flow-15``'s full route), and the first two passes of an ECO
+reroute take about as long as the first two of a full route. The
+incremental reroute has not finished in three attempts (``flow-18``:
+673 violations left after 64 passes; ``flow-19``: ``DRT-1231`` twice),
+while the full route of the same netlist reached 0 violations in seven
+passes and 1 h 39 min. Since the commit after this record, the ECO's
+reroute (``eco_route.tcl``) removes every wire and routes the whole
+design again, as the route stage does, with the retry on ``DRT-1231``
+kept. That is a departure from an incremental reroute of the changed
+nets alone, for the reasons above; it changes the extraction of every
+net, so the ECO's setup margin of 22 ps and hold margin of 10 ps, set
+from partial reroutes, are not yet shown to cover it. It has not run.

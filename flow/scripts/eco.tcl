@@ -1,8 +1,7 @@
 # Quoll-SVD timing ECO on the routed database
 #
 # Repairs on the route's extraction, feeds the rails and moves clock-tree
-# cells, then removes the wires of the nets to be routed again and saves
-# eco_repair.odb; eco_route.tcl reroutes them.
+# cells, and saves eco_repair.odb; eco_route.tcl routes it again.
 
 # Name the functional mode before load.tcl makes the corners (as in
 # cts_repair.tcl): OpenSTA drops its unnamed default mode when the first
@@ -378,53 +377,16 @@ dict for {key count} $added_masters {
 }
 set changed_cells [expr {$added_cells + $resized_cells + $moved_cells + $removed_cells}]
 puts "ECO: $changed_cells cells changed ($added_cells added, $resized_cells resized, $moved_cells moved, $removed_cells removed)"
-puts [format "ECO: %d of %d nets to reroute (%.2f%%), spanning %d of %d tiles of 10 um (%.1f%% of the die)" \
+puts [format "ECO: %d of %d nets with changed or moved pins (%.2f%%), spanning %d of %d tiles of 10 um (%.1f%% of the die)" \
   [dict size $changed_nets] $nets [expr {100.0 * [dict size $changed_nets] / $nets}] \
   [dict size $touched] [expr {$columns * $rows}] [expr {100.0 * [dict size $touched] / ($columns * $rows)}]]
 
-# untouched nets whose wires cross a changed area
-# On run flow-18 the reroute stayed at 673 violations for 60 passes, nearly
-# all between a rerouted net and the wire of an untouched net beside a
-# moved or resized cell or across a new feed stack (eco_wires.tcl). Those
-# wires are removed too: within 1 um along the row and 0.3 um across it of
-# each new, resized or moved cell on M1 to M3 (the cells' pins and
-# obstructions are on M1 and M2, and M3 takes their vias), and within
-# 0.2 um of each new feed shape on M2 to M5 (its via stack and strap).
-source flow/scripts/eco_wires.tcl
-set regions {}
-set dbu [$block getDbUnitsPerMicron]
-set cell_dx [expr {round(1.0 * $dbu)}]
-set cell_dy [expr {round(0.3 * $dbu)}]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_cells $name]} {
-    lassign [dict get $before_cells $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
-  }
-  set box [$inst getBBox]
-  lappend regions [list [expr {[$box xMin] - $cell_dx}] [expr {[$box yMin] - $cell_dy}] \
-    [expr {[$box xMax] + $cell_dx}] [expr {[$box yMax] + $cell_dy}] 1 3]
-}
-set feed_margin [expr {round(0.2 * $dbu)}]
-foreach shape $feed_shapes {
-  lassign $shape name x0 y0 x1 y1
-  lappend regions [list [expr {$x0 - $feed_margin}] [expr {$y0 - $feed_margin}] \
-    [expr {$x1 + $feed_margin}] [expr {$y1 + $feed_margin}] 2 5]
-}
-set crossing [nets_crossing_regions $regions $changed_nets]
-puts "ECO: [dict size $crossing] untouched nets have wires in the [llength $regions] changed areas and are rerouted too"
-
-# wires to route again
-# The nets whose pins changed or moved and the crossing nets lose their
-# wires here; eco_route.tcl routes them.
-set removed_wires 0
-foreach nets [list $changed_nets $crossing] {
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr removed_wires
-    }
+# The nets whose pins changed or moved lose their wires here, so that a
+# routed database that the repairs left as it was is not routed again;
+# otherwise eco_route.tcl routes every net again.
+dict for {name net} $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: wires of $removed_wires nets removed for the reroute"
 save_stage eco_repair

@@ -1,12 +1,23 @@
 # Quoll-SVD ECO reroute
 #
-# Routes the nets whose wires eco.tcl removed (its changed nets and the
-# untouched nets that cross a changed area), on the database that it
-# saved, and places the filler. Split from the repairs so that the reroute
-# can run again without them.
+# Routes the database that eco.tcl saved again, every net, and places the
+# filler. Split from the repairs so that the route can run again without
+# them.
+#
+# Why every net: at this size the detailed router's first pass goes over
+# the whole die whatever the number of nets to route, so an incremental
+# reroute costs about as much as a full one, and it did not finish here.
+# On run flow-18 the reroute of the 2,859 changed nets stayed at 673
+# violations for 59 passes, nearly all against the kept wires of untouched
+# nets beside moved cells and across new feed stacks. On run flow-19,
+# with those untouched nets rerouted too (16,376 nets), each route passed
+# over the die twice (37 and 42 min) and then stopped with DRT-1231 on the
+# M2 scan pin of an untouched SDFHx1 flop, twice, so that the stage was
+# stopped after three hours (runs/flow19.rst). The first route of the same
+# netlist reached 0 violations in seven passes and 1 h 39 min (run
+# flow-18), without DRT-1231.
 
 source flow/scripts/load.tcl
-source flow/scripts/eco_wires.tcl
 load_stage eco_repair
 
 set report_dir $flow_dir/reports
@@ -43,99 +54,64 @@ proc routing_violations {drc_report output} {
   return [lindex $counts end]
 }
 
-# The nets named in the report and the nets whose wires cross a violation's
-# box within 1 um on any layer: their wires are removed for another route.
-proc nets_at_violations {drc_report} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set margin $dbu
-  set file [open $drc_report]
-  set text [read $file]
-  close $file
-  set nets {}
-  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    dict set nets $name $net
-  }
-  set regions {}
-  foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
-    lappend regions [list [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
-      [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}] 1 9]
-  }
-  set crossing [nets_crossing_regions $regions $nets]
-  puts "ECO reroute: [dict size $nets] nets named at [llength $regions] violations, [dict size $crossing] more crossing them"
-  return [dict merge $nets $crossing]
-}
-
+# eco.tcl removes the wires of every net whose pins changed or moved, and
+# new nets have none, so a routed design here means that nothing changed.
 if {[design_is_routed]} {
-  puts "ECO reroute: every net has its wires, nothing to reroute"
+  puts "ECO reroute: every net has its wires, nothing changed, no reroute"
 } else {
-  # The whole design is routed globally again, with the layers and the
-  # reduction of grt.tcl, so that every net, new ones included, has guides;
-  # the nets that keep their wires keep them, and the detailed router
-  # routes those without.
+  # global route with the layers and the reduction of grt.tcl, then every
+  # signal and clock wire is removed and the detailed router routes all
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
   global_route -congestion_iterations 100 -allow_congestion \
     -congestion_report_file $report_dir/eco_congestion.rpt
   stage_note "global reroute done"
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  puts "ECO reroute: wires of $removed nets removed, every net is routed again"
 
-  # On run flow-18 the reroute reached 673 violations in five passes and
-  # then kept them for 60, so each route stops after 20 passes. Violations
-  # left then lose the wires of their nets and of the nets crossing them,
-  # and the route runs again, at most twice.
-  #
-  # The router can also stop on a pin next to a moved cell that it finds
-  # without access (DRT-1231), on a net that the ECO did not touch. The
-  # error's message is its code alone, and the pin is named only in the
-  # router's output, which is copied into a string as it goes (on run
-  # flow-18 the log file did not yet hold the message when the stage read
-  # it). That net's wires are then removed too and the route is run again,
-  # at most five times.
+  # A pin that the router finds without access (DRT-1231) costs its net's
+  # wires, and the route is run again, at most three times. The error's
+  # message is its code alone, and the pin is named only in the router's
+  # output, which is copied into a string as it goes (on run flow-18 the
+  # log file did not yet hold the message when the stage read it).
   set access_retries 0
-  set cleanups 0
   while {1} {
     file delete -force $drc_report
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1} message]
     set output [utl::teeStringEnd]
-    if {$failed} {
-      set pin_name ""
-      if {[string match *DRT-1231* $message]} {
-        regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name
-      }
-      if {[incr access_retries] > 5 || $pin_name eq ""} {
-        error "ECO detailed route: $message"
-      }
-      set slash [string last / $pin_name]
-      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-      set iterm NULL
-      if {$inst ne "NULL"} {
-        set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-      }
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "ECO detailed route: $message, and pin $pin_name has no net"
-      }
-      set net [$iterm getNet]
-      puts "ECO reroute: [$net getName] loses its wires after: $message"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      continue
+    if {!$failed} break
+    set pin_name ""
+    if {[string match *DRT-1231* $message]} {
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name
     }
-    set violations [routing_violations $drc_report $output]
-    stage_note "detailed route $cleanups ends with $violations violations"
-    if {$violations == 0 || $cleanups >= 2} break
-    incr cleanups
-    set nets [nets_at_violations $drc_report]
-    dict for {name net} $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+    if {[incr access_retries] > 3 || $pin_name eq ""} {
+      error "ECO detailed route: $message"
     }
-    # The nets keep the guides of the global reroute.
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set iterm NULL
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "ECO detailed route: $message, and pin $pin_name has no net"
+    }
+    set net [$iterm getNet]
+    puts "ECO reroute: [$net getName] loses its wires after: $message"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  set violations [routing_violations $drc_report $output]
+  stage_note "detailed route ends with $violations violations"
   if {![design_is_routed]} {
     error "nets are left unrouted after the ECO"
   }
