@@ -126,9 +126,13 @@ over the whole die (37 min) and more; it was stopped in its third route.
 Whether that reroute reaches 0 violations is not known. Commit `be4f7db`
 therefore moves the rail step ahead of the first route (trial
 `grt-rail`: overflow 0, setup -71.00 ps and hold -18.49 ps at global
-route, against -65.28 and -17.97 ps without it), so that the ECO only
-reroutes what its timing repairs change. The cause of `DRT-1231` on
-untouched pins is not known, and the ECO can only retry. A run from an
+route, against -65.28 and -17.97 ps without it), and since commit
+`e42f1ca` the ECO's reroute routes every net again, as the route stage
+does: the incremental reroute has not finished in three attempts, and at
+this size its first passes cost as much as a full route's. That ECO has
+not run, and whether its repair margins cover a full reroute is not yet
+shown. The cause of `DRT-1231` on untouched pins is not known, and the
+ECO keeps its retry. A run from an
 empty build folder through sign-off takes about 6 h on this machine.
 
 Detailed routing holds about 45 to 48 GB (`runs/route_memory.rst`); the
