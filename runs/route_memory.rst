@@ -130,5 +130,17 @@ Not done
 
 The gcell size was not changed, and no route has run with a change that
 lowers the memory. A route still needs about 47 GB and swap on this
-machine, and the README keeps the swap-file step. A larger gcell (fewer,
-larger clips) is the one lever found, and it has not been tried.
+machine, and the README keeps the swap-file step.
+
+An earlier version of this record named a larger gcell as the lever. By
+the cause above it is the other way round: with about 4,230 clips, each
+of the four groups holds about 1,058, so a batch of 1,024 is nearly a
+whole group, a quarter of the die. Larger gcells give fewer, larger
+clips and still a quarter of the die in a group; only smaller gcells,
+with over 4,096 clips, would make a batch cover less than a quarter, and
+the peak would then fall with the batch's share of the die. That is a
+reading of the source and the log, not a measurement. This build's
+``global_route`` has no gcell-size option (``help global_route``), and
+setting the grid otherwise has not been tried. The ECO's reroute, which
+since run ``flow-19`` routes every net again, holds as much as a route
+(46.9 GB in ``flow-19``).
