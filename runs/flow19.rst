@@ -67,10 +67,11 @@ The three pins that have stopped an ECO reroute so far (``SI`` of
 are all ``SE`` or ``SI`` pins of ``SDFHx1`` flops, which carry those pins
 on M2. None of the three flops was moved, resized or added by the ECO,
 and the nearest changed cell lay 2.5, 6.5 and 9.2 um away (cell positions
-of ``flow-18``'s route and ECO databases compared in a scratch session).
-So the error does not come from the moves; it strikes a net that the
-router rips up in its third pass, as 'signoff help closing' describes for
-ECO reroutes. The retry routes the net in the next attempt, so the pin
+of ``flow-18``'s route and ECO databases compared in a scratch session;
+the repairs of ``flow-19`` changed the same cells). So the error does not
+come from the moves: each time it struck, in the third pass, a net that
+the ECO had not touched, as 'signoff help closing' describes for ECO
+reroutes. The retry routes the net in the next attempt, so the pin
 has access then. What makes the router lose the pin's access point in a
 late pass is not known, and the ECO has no way yet to avoid the error
 short of the retry.
@@ -112,8 +113,9 @@ The moves cost 5.7 ps of setup at the global route, which the ECO's
 repairs on the extraction have to make up (they took ``flow-18``'s route
 from -58.44 to +0.07 ps). ``make flow-route`` was started on commit
 ``be4f7db`` at 19:47 UTC into the build folder, so that the global-route
-stage and the route run again with the step; its result is not part of
-this record.
+stage and the route run again with the step. Its global route gave the
+trial's figures again (setup -71.00 ps, hold -18.49 ps); the route's
+result is not part of this record.
 
 The ECO's reroute after this run
 --------------------------------
@@ -125,7 +127,7 @@ reroute take about as long as the first two of a full route. The
 incremental reroute has not finished in three attempts (``flow-18``:
 673 violations left after 64 passes; ``flow-19``: ``DRT-1231`` twice),
 while the full route of the same netlist reached 0 violations in seven
-passes and 1 h 39 min. Since the commit after this record, the ECO's
+passes and 1 h 39 min. Since commit ``e42f1ca``, the ECO's
 reroute (``eco_route.tcl``) removes every wire and routes the whole
 design again, as the route stage does, with the retry on ``DRT-1231``
 kept. That is a departure from an incremental reroute of the changed
