@@ -6,7 +6,8 @@ split ECO of commit ``4157c69`` (``make flow-eco-repair``, then ``make
 flow-eco``), and then ``make signoff SIGNOFF_ARGS="--record -j 12"``. Every
 stage up to the route kept the content key that it had in ``flow-18``,
 which built them from an empty build folder at commit ``1ceb476``, so none
-was built again. Every figure below is from the stage logs of this run.
+was built again. Every figure below is from the stage logs of this run,
+of trial ``grt-rail`` or of the make run named with it.
 
 ECO repairs (``eco.tcl``)
 -------------------------
