@@ -2,7 +2,8 @@
 #
 # Routes the database that eco.tcl saved again, every net, and places the
 # filler. Split from the repairs so that the route can run again without
-# them.
+# them. This is the design's only complete detailed route: the route stage
+# runs the router's first pass alone, for the ECO's extraction.
 #
 # Why every net: at this size the detailed router's first pass goes over
 # the whole die whatever the number of nets to route, so an incremental
@@ -54,70 +55,67 @@ proc routing_violations {drc_report output} {
   return [lindex $counts end]
 }
 
-# eco.tcl removes the wires of every net whose pins changed or moved, and
-# new nets have none, so a routed design here means that nothing changed.
-if {[design_is_routed]} {
-  puts "ECO reroute: every net has its wires, nothing changed, no reroute"
-} else {
-  # global route with the layers and the reduction of grt.tcl, then every
-  # signal and clock wire is removed and the detailed router routes all
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
-  global_route -congestion_iterations 100 -allow_congestion \
-    -congestion_report_file $report_dir/eco_congestion.rpt
-  stage_note "global reroute done"
-  set removed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr removed
-    }
+# The route stage stops after the router's first pass (route.tcl), so its
+# wires carry violations whatever the repairs changed, and every net is
+# routed again here.
+# global route with the layers and the reduction of grt.tcl, then every
+# signal and clock wire is removed and the detailed router routes all
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 100 -allow_congestion \
+  -congestion_report_file $report_dir/eco_congestion.rpt
+stage_note "global reroute done"
+set removed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed
   }
-  puts "ECO reroute: wires of $removed nets removed, every net is routed again"
+}
+puts "ECO reroute: wires of $removed nets removed, every net is routed again"
 
-  # A pin that the router finds without access (DRT-1231) costs its net's
-  # wires, and the route is run again, at most three times. The error's
-  # message is its code alone, and the pin is named only in the router's
-  # output, which is copied into a string as it goes (on run flow-18 the
-  # log file did not yet hold the message when the stage read it).
-  set access_retries 0
-  while {1} {
-    file delete -force $drc_report
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} break
-    set pin_name ""
-    if {[string match *DRT-1231* $message]} {
-      regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name
-    }
-    if {[incr access_retries] > 3 || $pin_name eq ""} {
-      error "ECO detailed route: $message"
-    }
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    set iterm NULL
-    if {$inst ne "NULL"} {
-      set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "ECO detailed route: $message, and pin $pin_name has no net"
-    }
-    set net [$iterm getNet]
-    puts "ECO reroute: [$net getName] loses its wires after: $message"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+# A pin that the router finds without access (DRT-1231) costs its net's
+# wires, and the route is run again, at most three times. The error's
+# message is its code alone, and the pin is named only in the router's
+# output, which is copied into a string as it goes (on run flow-18 the
+# log file did not yet hold the message when the stage read it).
+set access_retries 0
+while {1} {
+  file delete -force $drc_report
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  set pin_name ""
+  if {[string match *DRT-1231* $message]} {
+    regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name
   }
-  set violations [routing_violations $drc_report $output]
-  stage_note "detailed route ends with $violations violations"
-  if {![design_is_routed]} {
-    error "nets are left unrouted after the ECO"
+  if {[incr access_retries] > 3 || $pin_name eq ""} {
+    error "ECO detailed route: $message"
   }
-  if {$violations > 0} {
-    puts "ECO reroute: $violations routing violations are left ($drc_report)"
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  set iterm NULL
+  if {$inst ne "NULL"} {
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
   }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "ECO detailed route: $message, and pin $pin_name has no net"
+  }
+  set net [$iterm getNet]
+  puts "ECO reroute: [$net getName] loses its wires after: $message"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set violations [routing_violations $drc_report $output]
+stage_note "detailed route ends with $violations violations"
+if {![design_is_routed]} {
+  error "nets are left unrouted after the ECO"
+}
+if {$violations > 0} {
+  puts "ECO reroute: $violations routing violations are left ($drc_report)"
 }
 
 # filler

@@ -12,16 +12,36 @@ if {![grt::have_routes]} {
 
 # route
 # ASAP7's technology LEF has no antenna rules, so no diodes are inserted.
+#
+# This route gives the ECO stage its extraction and nothing more: the ECO
+# repairs on it and then routes every net again (eco_route.tcl), so the
+# wires of this route do not reach the GDS. The router's first pass routes
+# every net, and its later passes only mend spacing and shorts in small
+# windows, so this stage stops after the first pass. On run flow-18 the
+# first pass took about 30 min of the route's 1 h 39 min and left 43,272
+# violations, which the six passes after it cleared.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
   -output_drc $report_dir/route_drc.rpt \
-  -drc_report_iter_step 10 \
+  -droute_end_iter 1 \
   -verbose 1
 
 # checkpoint of the routed wires before the checks and the filler
 save_stage route_unfilled
-if {![design_is_routed]} {
-  error "nets are left unrouted"
+
+# Every net with two or more pins needs wires for the extraction. Nets
+# without them are counted and named; the ECO's reroute must route them.
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+puts "route: [llength $unrouted] nets without wires after the first pass"
+if {[llength $unrouted]} {
+  puts "route: first nets without wires: [lrange $unrouted 0 19]"
 }
 
 # filler
