@@ -4,11 +4,11 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR := build/flow
 # Thread counts are fixed, because a stage repeats exactly only at the
 # same count. The stages up to placement run on four threads, the tree,
-# global routing and final stages on eight, and detailed routing, which
-# runs alone, on twelve.
+# global routing and final stages on eight, and detailed routing and the
+# ECO, which run alone, on all fifteen cores of the build machine.
 FLOW_THREADS := 4
 FLOW_ROUTE_THREADS := 8
-FLOW_DETAIL_ROUTE_THREADS := 12
+FLOW_DETAIL_ROUTE_THREADS := 15
 FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
 FLOW_SDC := flow/constraints/quoll_svd_func.sdc
 FLOW_SHIFT_SDC := flow/constraints/quoll_svd_scan_shift.sdc
