@@ -322,8 +322,8 @@ partition is not signed off. It met setup (+10.2 ps at SS) and hold
 DRC and LVS, and failed on one pin over the slew limit (378.1 ps at SS at
 the input of a delay cell on the ``scan_in[4]`` path) and on static IR
 drop (1.08% on VDD and 1.10% on VSS against the partition's 1.0%). Power
-on the sustained workload was 144.8 mW. A later run, ``flow-18``, stopped
-in its ECO before sign-off.
+on the sustained workload was 144.8 mW. Later runs, ``flow-18`` to
+``flow-20``, stopped in the ECO before sign-off.
 
 Run ``flow-14``, from which the figures above come, went through the
 whole sign-off in both modes and ended in SIGNOFF FAIL:

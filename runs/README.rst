@@ -534,6 +534,22 @@ SRAM rests on the kit's typical-only SRAM views and is an estimate.
      - 0
      - not routed
      - ``flow19.rst``
+   * - ``flow-20``
+     - ``03ebb78ce729``
+     - from an empty build folder at ``52ba640`` and ``94534d1`` through
+       the two-pass route and the ECO's repairs; the ECO's reroute was
+       stopped
+     - 232,125 after the tree-stage repair; the ECO added 151 and removed 5
+     - not measured
+     - 52%
+     - -40.16 on the two-pass route's extraction, -2.79 after the ECO's
+       repairs (unrouted)
+     - -2.70 on that extraction, -0.003 after the repairs
+     - +10.35 slow, +10.03 fast, both modes, after the ECO's repairs
+       (unrouted)
+     - 0
+     - 4,573 after the route's two passes; the reroute stopped
+     - ``flow20.rst``
 
 Run ``flow-14`` went through the whole sign-off, whose verdict was
 SIGNOFF FAIL (``signoff_flow14.rst``); ``signoff.csv`` holds that run's

@@ -125,6 +125,18 @@ of iteration 0 and 26.8 GB at 20%, as in ``flow-15``. Up to 3 GB went to
 swap while the trials ran. The ECO's reroute of the same run reached
 47.1 GB in its third pass before it stopped (``flow18.rst``).
 
+Run flow-20
+-----------
+
+Run ``flow-20`` routed the same netlist on fifteen threads, alone on the
+machine, for two passes only (``flow20.rst``): 17.1 GB at 10% of
+iteration 0 and 27.4 GB at 20% (16.3 and 26.8 GB on twelve threads in
+``flow-15`` and ``flow-18``), a peak of 46.3 GB in iteration 0 and 47.7 GB
+in iteration 1 in the router's report, and 46.5 GB resident with at most
+1.1 GB in swap in samples every 30 s. Three more threads added under 1 GB,
+which fits the cause above: the memory follows the batch, not the thread
+count. Pass 0 took 46 min 35 s and pass 1 1 h 5 min 15 s on this machine.
+
 Not done
 --------
 

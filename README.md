@@ -41,9 +41,11 @@ halos and a Vt-swap stage, and through the whole sign-off
 (`runs/signoff_flow17.rst`), and its verdict is SIGNOFF FAIL too;
 rows that name `flow-17` come from it. Run `flow-18` rebuilt the
 partition from an empty build folder up to the ECO, which stopped in its
-reroute (`runs/flow18.rst`), and run `flow-19` took that route through a
-new ECO whose reroute was stopped (`runs/flow19.rst`), so no figure below
-comes from either. The partition is not signed off.
+reroute (`runs/flow18.rst`), run `flow-19` took that route through a
+new ECO whose reroute was stopped (`runs/flow19.rst`), and run `flow-20`
+rebuilt it from an empty build folder up to the ECO's repairs
+(`runs/flow20.rst`), so no figure below comes from any of the three. The
+partition is not signed off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -132,8 +134,27 @@ does: the incremental reroute has not finished in three attempts, and at
 this size its first passes cost as much as a full route's. That ECO has
 not run, and whether its repair margins cover a full reroute is not yet
 shown. The cause of `DRT-1231` on untouched pins is not known, and the
-ECO keeps its retry. A run from an
-empty build folder through sign-off takes about 6 h on this machine.
+ECO keeps its retry.
+
+Run `flow-20` (`runs/flow20.rst`) is the start of the closing run:
+`make signoff SIGNOFF_ARGS="--record -j 12"` from a fresh clone and an
+empty build folder. Since commit `52ba640` the route stage only gives the
+ECO its extraction and stops early (`-droute_end_iter 1`, which in this
+build runs two passes, not one as the script's comment says), and the
+ECO's reroute is the design's one complete detailed route; since commit
+`94534d1` the route and the ECO run on fifteen threads. On this machine
+the stages ran up to twice as slow as in `flow-18`, with the same
+figures: global route at 00:57 UTC, 2 h 13 min after the start (setup
+-71.00 ps, hold -18.49 ps, overflow 0), the two route passes in 1 h 52 min
+(4,573 violations left, 47.7 GB peak), and the ECO's repairs on that extraction in 39 min (setup -40.16 to -2.79 ps,
+hold to +10.35 ps at SS and +10.03 ps at FF, 491 cells changed). The run was
+stopped before the ECO's reroute, so there is no GDS and no sign-off from
+it. The build folder keeps every stage's database under its content key,
+so `make signoff` at the same commit goes on from the reroute. From an
+empty folder the whole chain takes longer than one working session on
+this machine: the stages up to the ECO's repairs alone took about 5 h,
+and on the earlier machine a full route took 1 h 39 min (`flow-18`) and
+the Vt-swap and final stages and sign-off about 1 h 30 min (`flow-17`).
 
 Detailed routing holds about 45 to 48 GB (`runs/route_memory.rst`); the
 ECO's reroute reworks the whole die in its first pass and holds as much.
