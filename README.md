@@ -143,7 +143,7 @@ ECO its extraction and stops early (`-droute_end_iter 1`, which in this
 build runs two passes, not one as the script's comment says), and the
 ECO's reroute is the design's one complete detailed route; since commit
 `94534d1` the route and the ECO run on fifteen threads. On this machine
-the stages ran up to twice as slow as in `flow-18`, with the same
+the stages took about twice as long as in `flow-18`, with the same
 figures: global route at 00:57 UTC, 2 h 13 min after the start (setup
 -71.00 ps, hold -18.49 ps, overflow 0), the two route passes in 1 h 52 min
 (4,573 violations left, 47.7 GB peak), and the ECO's repairs on that extraction in 39 min (setup -40.16 to -2.79 ps,
