@@ -316,14 +316,16 @@ SRAMs' pins and did not see inside them.
 Sign-off status
 ---------------
 
-The latest sign-off, run ``flow-17``, ended in SIGNOFF FAIL, and the
-partition is not signed off. It met setup (+10.2 ps at SS) and hold
-(+19.1 ps at SS, +15.3 ps at TT and +8.8 ps at FF) in both modes, passed
-DRC and LVS, and failed on one pin over the slew limit (378.1 ps at SS at
-the input of a delay cell on the ``scan_in[4]`` path) and on static IR
-drop (1.08% on VDD and 1.10% on VSS against the partition's 1.0%). Power
-on the sustained workload was 144.8 mW. Later runs, ``flow-18`` to
-``flow-20``, stopped in the ECO before sign-off.
+The closing run, ``flow-20``, ended in SIGNOFF FAIL, and the partition is
+not signed off. It met setup (+10.39 ps at SS), hold (+5.59 ps at SS,
++7.22 ps at TT, +4.29 ps at FF) and removal in both modes, passed DRC,
+LVS, routing and static IR drop (0.89% on VDD, 0.94% on VSS), and has one
+open item: 48 SE pins on one scan-enable net at 331.6 ps of slew at FF
+against 320. Power on the sustained workload was 144.6 mW. Its clock
+arrivals were ``clk`` 360.1 ps at SS, 284.3 ps at TT and 244.3 ps at FF,
+and ``cfg_clk`` 354.1, 275.9 and 234.9 ps; its views read back within
+14.7 ps of the partition's own port timing at SS and 6.0 ps at FF. The
+tables above still give ``flow-14``'s figures.
 
 Run ``flow-14``, from which the figures above come, went through the
 whole sign-off in both modes and ended in SIGNOFF FAIL:

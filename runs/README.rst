@@ -536,19 +536,17 @@ SRAM rests on the kit's typical-only SRAM views and is an estimate.
      - ``flow19.rst``
    * - ``flow-20``
      - ``03ebb78ce729``
-     - from an empty build folder at ``52ba640`` and ``94534d1`` through
-       the two-pass route and the ECO's repairs; the ECO's reroute was
-       stopped
-     - 232,125 after the tree-stage repair; the ECO added 151 and removed 5
-     - not measured
+     - from an empty build folder at ``52ba640`` (resumed at ``94534d1`` and
+       ``e9d7b9a``, no key changed) through the full reroute, GDS, views and
+       sign-off: SIGNOFF FAIL, slew at FF open
+     - 225,129 standard cells
+     - 29,488
      - 52%
-     - -40.16 on the two-pass route's extraction, -2.79 after the ECO's
-       repairs (unrouted)
-     - -2.70 on that extraction, -0.003 after the repairs
-     - +10.35 slow, +10.03 fast, both modes, after the ECO's repairs
-       (unrouted)
+     - +10.39
      - 0
-     - 4,573 after the route's two passes; the reroute stopped
+     - +5.59 slow, +4.29 fast, both modes
+     - 0
+     - 0 after the full reroute; 0 judged markers in sign-off's sample
      - ``flow20.rst``
 
 Run ``flow-14`` went through the whole sign-off, whose verdict was
