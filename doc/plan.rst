@@ -631,8 +631,9 @@ straps cross the SoC's M8 straps, taken as 20 um apart. On uniform load the
 hand estimate is 1.86 mV (0.27%), and the M7 straps dominate. Over the SRAMs
 a macro grid adds M5 straps at 2.16 um, which land on the macros' M4 supply
 pins. M6 to M7 vias use a cut pitch of 78 nm, because the kit's default
-arrays break the via spacing rule. Sign-off's static drop check with the
-workload's activity gave 0.89% on VDD and 0.94% on VSS in run ``flow-20``.
+arrays break the via spacing rule. Sign-off's static drop check judges the
+grid with the workload's activity; the integration notes give the drop of
+the layout handed off.
 
 Clock tree
 ~~~~~~~~~~
@@ -651,9 +652,8 @@ delay or less. The limits are set on nominal arrivals because the 5% derate
 alone spreads a 400 ps tree by 40 ps. The check also holds the mean arrival of
 ``cfg_clk`` within 30 ps of that of ``clk`` at the slow and fast corners, the
 registers on port paths within 5% of their clock's period (30 ps at least) of
-the mean at every corner, and clock slew to 60 ps at the typical corner. In
-run ``flow-20`` the ``clk`` tree had 43.7 ps of skew and 360.1 ps of mean
-insertion delay at the slow corner.
+the mean at every corner, and clock slew to 60 ps at the typical corner. The
+integration notes give the trees' arrivals in the layout handed off.
 
 Scan
 ~~~~
@@ -662,6 +662,5 @@ Every flop except the reset synchronizers is replaced by its scan twin
 after synthesis (``SDFHx1``, whose only output is inverted, so the chains
 invert). Sixteen chains of balanced length are stitched by placement, with
 the ``cfg_clk`` flops in chains of their own. The clock gates' test enable
-is ``scan_en``. In run ``flow-20`` the 15 ``clk`` chains hold 1,398 or
-1,399 flops and the ``cfg_clk`` chain 57, and the shift simulation of the
-routed netlist passed (23,747 bits).
+is ``scan_en``. The integration notes give the chains' lengths in the
+layout handed off.

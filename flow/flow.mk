@@ -44,7 +44,7 @@ FLOW_OPENROAD = FLOW_DIR=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) \
 FLOW_COMMON := flow/scripts/load.tcl $(FLOW_SDC)
 
 .PHONY: flow flow-synth flow-synth-hier flow-floorplan flow-pdn flow-scan \
-  flow-sources flow-place flow-cts-tree flow-cts flow-grt flow-route flow-eco-repair flow-eco flow-eco-vt flow-final flow-gds flow-views flow-views-check flow-check-overflow flow-check-overflow-grt flow-check-overflow-bad flow-check-final flow-check-clocks flow-check-clocks-bad flow-check-clocks-tree flow-regions flow-check flow-check-bad-pin flow-check-bad-outline flow-check-bad-keepout flow-check-bad-chain flow-check-ir flow-check-ir-bad flow-early flow-clean \
+  flow-sources flow-place flow-cts-tree flow-cts flow-grt flow-route flow-eco-repair flow-eco flow-eco-slew flow-eco-vt flow-final flow-gds flow-views flow-views-check flow-check-overflow flow-check-overflow-grt flow-check-overflow-slew flow-check-overflow-bad flow-check-final flow-check-clocks flow-check-clocks-bad flow-check-clocks-tree flow-regions flow-check flow-check-bad-pin flow-check-bad-outline flow-check-bad-keepout flow-check-bad-chain flow-check-ir flow-check-ir-bad flow-early flow-clean \
   check-floorplan early FORCE
 
 flow: flow-check flow-regions flow-early
@@ -395,12 +395,24 @@ flow-eco-repair: $(FLOW_DIR)/eco_repair.odb
 
 flow-eco: $(FLOW_DIR)/eco.odb
 
-# setup margin by Vt swaps on the reroute's extraction, with no reroute
-$(FLOW_DIR)/eco_vt.key: $(FLOW_DIR)/eco.key FORCE
+# slew, capacitance and fanout repair on the reroute's extraction, with an
+# incremental route of the nets that it changes
+$(FLOW_DIR)/eco_slew.key: $(FLOW_DIR)/eco.key FORCE
+	@$(FLOW_STAMP) $@ $< flow/scripts/eco_slew.tcl flow/scripts/ports.tcl flow/scripts/modes.tcl \
+	  flow/constraints/quoll_svd_flow_shift.sdc
+
+$(FLOW_DIR)/eco_slew.odb: $(FLOW_DIR)/eco_slew.key $(FLOW_DIR)/eco.odb
+	$(FLOW_CHECK_MEMORY)
+	$(call FLOW_OPENROAD,eco_slew,$(FLOW_DETAIL_ROUTE_THREADS))
+
+flow-eco-slew: $(FLOW_DIR)/eco_slew.odb
+
+# setup margin by Vt swaps on the slew repair's extraction, with no reroute
+$(FLOW_DIR)/eco_vt.key: $(FLOW_DIR)/eco_slew.key FORCE
 	@$(FLOW_STAMP) $@ $< flow/scripts/eco_vt.tcl flow/scripts/vt_swap.tcl flow/scripts/modes.tcl \
 	  flow/constraints/quoll_svd_flow_shift.sdc
 
-$(FLOW_DIR)/eco_vt.odb: $(FLOW_DIR)/eco_vt.key $(FLOW_DIR)/eco.odb
+$(FLOW_DIR)/eco_vt.odb: $(FLOW_DIR)/eco_vt.key $(FLOW_DIR)/eco_slew.odb
 	$(call FLOW_OPENROAD,eco_vt,$(FLOW_ROUTE_THREADS))
 
 flow-eco-vt: $(FLOW_DIR)/eco_vt.odb
@@ -467,11 +479,21 @@ flow-views-check: flow-views
 # The detailed route of the ECO's reroute follows two global routes: the
 # global-routing stage's guides for every net that the ECO left alone, and
 # the ECO's own global route for the nets it changed, which it routes beside
-# the route stage's wires before it removes them. Both are judged.
-flow-check-overflow: $(FLOW_DIR)/eco.odb flow-check-overflow-grt
+# the route stage's wires before it removes them. The slew repair's route
+# adds a third for the nets that it changes. All three are judged.
+flow-check-overflow: $(FLOW_DIR)/eco.odb flow-check-overflow-grt flow-check-overflow-slew
 	CHECK_DB=$(FLOW_DIR)/eco.odb CHECK_LOG=$(FLOW_DIR)/logs/eco_route.log \
 	  CHECK_CONGESTION=$(FLOW_DIR)/reports/eco_congestion.rpt \
 	  openroad -no_init -no_splash -exit -log $(FLOW_DIR)/logs/check_overflow.log scripts/check_overflow.tcl
+
+# The slew repair routes the nets that it changes globally once more, in
+# one round or two (eco_slew.tcl); the last round's table and report are
+# judged, as the log's last table is that round's.
+flow-check-overflow-slew: $(FLOW_DIR)/eco_slew.odb
+	report=$$(ls $(FLOW_DIR)/reports/eco_slew_congestion_*.rpt 2>/dev/null | sort -V | tail -n 1); \
+	CHECK_DB=$(FLOW_DIR)/eco_slew.odb CHECK_LOG=$(FLOW_DIR)/logs/eco_slew.log \
+	  CHECK_CONGESTION=$${report:-$(FLOW_DIR)/reports/eco_slew_congestion_1.rpt} \
+	  openroad -no_init -no_splash -exit -log $(FLOW_DIR)/logs/check_overflow_slew.log scripts/check_overflow.tcl
 
 flow-check-overflow-grt: $(FLOW_DIR)/grt.odb
 	CHECK_DB=$(FLOW_DIR)/grt.odb CHECK_LOG=$(FLOW_DIR)/logs/grt.log \

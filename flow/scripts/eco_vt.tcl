@@ -1,13 +1,13 @@
-# Quoll-SVD setup margin by threshold-voltage swaps on the rerouted database
+# Quoll-SVD setup margin by threshold-voltage swaps on the routed database
 #
-# The ECO stage repairs on placement parasitics for the nets that it
-# changes, and sign-off then reads the reroute's extraction. On run flow-15
-# that left setup at +0.5 ps at SS in sign-off. This stage extracts the
-# rerouted database, times both modes at both corners on that extraction,
-# and swaps LVT cells on the setup paths under the target to their SLVT
-# twins (vt_swap.tcl), which keeps every wire. On flow-15's final database
-# and SPEF, 43 swaps took setup from +0.47 to +8.43 ps against a target of
-# 8 ps, with hold unchanged.
+# The repairs before it time the nets that they change on placement
+# parasitics, and sign-off then reads the extraction of the route. This
+# stage extracts the slew repair's database (eco_slew.tcl), times both
+# modes at both corners on that extraction, and swaps LVT cells on the
+# setup paths under the target to their SLVT twins (vt_swap.tcl), which
+# keeps every wire. On flow-15's final database and SPEF, 43 swaps took
+# setup from +0.47 to +8.43 ps against a target of 8 ps, with hold
+# unchanged.
 
 set_mode func
 source flow/scripts/load.tcl
@@ -24,22 +24,22 @@ file mkdir $report_dir
 # writes its RC network into the block, which this stage saves.
 set extract_script $flow_dir/eco_vt_extract.tcl
 set script [open $extract_script w]
-puts $script [list read_db $flow_dir/eco.odb]
+puts $script [list read_db $flow_dir/eco_slew.odb]
 puts $script {define_process_corner -ext_model_index 0 X}
 puts $script [list extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules]
-puts $script [list write_spef $flow_dir/eco.spef]
+puts $script [list write_spef $flow_dir/eco_slew.spef]
 close $script
-puts "extracting $flow_dir/eco.odb"
+puts "extracting $flow_dir/eco_slew.odb"
 exec openroad -threads [thread_count] -no_init -no_splash -exit \
   -log $flow_dir/logs/eco_vt_extract.log $extract_script >@ stdout 2>@ stderr
 
 # design, parasitics and constraints, read as in eco.tcl
-read_db $flow_dir/eco.odb
+read_db $flow_dir/eco_slew.odb
 source $platform_dir/setRC.tcl
 proc read_parasitics {} {
   global flow_dir scenes
   foreach scene $scenes {
-    read_spef -corner $scene $flow_dir/eco.spef
+    read_spef -corner $scene $flow_dir/eco_slew.spef
   }
 }
 read_parasitics
@@ -51,7 +51,8 @@ read_parasitics
 report_parasitic_annotation
 check_shift_arrivals
 
-report_scene_slacks "on the reroute's extraction" $scenes eco_vt 2
+report_scene_slacks "on the slew repair's extraction" $scenes eco_vt 2
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_vt_electrical.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 > $report_dir/eco_vt_setup_before.rpt
 
 # swaps

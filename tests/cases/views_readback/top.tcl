@@ -4,8 +4,6 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set view_dir $::env(VIEW_DIR)
 set corner $::env(VIEW_CORNER)
 set process [dict get {slow SS fast FF} $corner]
-set case_dir [file dirname [info script]]
-set ports {ce_tvalid ce_tready rpt_tready rpt_tvalid axil_wvalid axil_rvalid}
 set failures 0
 
 # kit views, the abstract and the model
@@ -19,7 +17,44 @@ foreach vt {LVT SLVT} {
 puts "top: reading $view_dir/quoll_svd_$corner.lib and $view_dir/quoll_svd_${corner}_min.lib"
 read_liberty -max $view_dir/quoll_svd_$corner.lib
 read_liberty -min $view_dir/quoll_svd_${corner}_min.lib
-read_verilog $case_dir/top.v
+
+# The read-back top holds the partition alone, with each of its ports on a
+# top port of the same name. It is written from the netlist's ports.
+set netlist_ports {}
+set file [open $view_dir/quoll_svd.v]
+set text [read $file]
+close $file
+set declarations [string range $text 0 [string first "\n wire " $text]]
+foreach {match direction range name} [regexp -all -inline {(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $declarations] {
+  if {$range eq ""} {
+    dict set netlist_ports $name $direction
+  } else {
+    regexp {\[(\d+):(\d+)\]} $range -> high low
+    for {set bit $low} {$bit <= $high} {incr bit} {
+      dict set netlist_ports "$name\[$bit\]" $direction
+    }
+  }
+}
+if {[dict size $netlist_ports] == 0} {
+  puts "FAIL pins: no port in $view_dir/quoll_svd.v"
+  exit 1
+}
+set names {}
+set lines {}
+foreach {match direction range name} [regexp -all -inline {(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $declarations] {
+  lappend names $name
+  lappend lines "  $direction $range$name;"
+}
+set top_file $view_dir/readback_top.v
+set file [open $top_file w]
+puts $file "// Read-back top, written by tests/cases/views_readback/top.tcl from the netlist's ports"
+puts $file "module quoll_svd_readback ([join $names {, }]);"
+puts $file [join $lines "\n"]
+puts $file "  quoll_svd u_quoll_svd ([join [lmap name $names {string cat .$name ($name)}] {, }]);"
+puts $file "endmodule"
+close $file
+puts "top: wrote $top_file with [llength $names] ports"
+read_verilog $top_file
 link_design quoll_svd_readback
 
 # abstract against the model and the netlist
@@ -37,21 +72,6 @@ foreach pin [get_lib_pins -of_objects $model_cell] {
   set name [get_property $pin name]
   if {[lsearch -glob $model_names "$name\\\[*"] < 0} {
     dict set model_pins $name [get_property $pin direction]
-  }
-}
-set netlist_ports {}
-set file [open $view_dir/quoll_svd.v]
-set text [read $file]
-close $file
-set declarations [string range $text 0 [string first "\n wire " $text]]
-foreach {match direction range name} [regexp -all -inline {(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $declarations] {
-  if {$range eq ""} {
-    dict set netlist_ports $name $direction
-  } else {
-    regexp {\[(\d+):(\d+)\]} $range -> high low
-    for {set bit $low} {$bit <= $high} {incr bit} {
-      dict set netlist_ports "$name\[$bit\]" $direction
-    }
   }
 }
 set mismatches {}
@@ -111,14 +131,9 @@ set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 set_propagated_clock [all_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 4 [get_ports ce_tready]
-set_load 10 [get_ports {rpt_tvalid axil_rvalid}]
-set_input_delay -clock clk 0 [get_ports {ce_tvalid rpt_tready}]
-set_output_delay -clock clk 0 [get_ports {ce_tready rpt_tvalid}]
-set_input_delay -clock cfg_clk 0 [get_ports axil_wvalid]
-set_output_delay -clock cfg_clk 0 [get_ports axil_rvalid]
-
-# paths through one input and one output of each interface
+# paths through every port
+# Each port gets the load and the clock of its input or output delay that
+# the partition's SDC gives it, as the partition's own timing reports them.
 set partition_file $view_dir/readback_partition_$corner.txt
 if {![file exists $partition_file]} {
   puts "FAIL inputs: no $partition_file from the partition's own timing"
@@ -126,67 +141,124 @@ if {![file exists $partition_file]} {
 }
 set file [open $partition_file]
 set partition {}
+set port_clocks {}
+set ports {}
 foreach line [split [read $file] "\n"] {
-  if {[llength $line] >= 4} {
-    dict set partition [lindex $line 0],[lindex $line 1] [lrange $line 2 3]
+  if {[lindex $line 0] eq "load" && [llength $line] == 3} {
+    set_load [lindex $line 2] [get_ports [lindex $line 1]]
+  } elseif {[llength $line] == 7} {
+    lassign $line port clock_name check slack time port_clock
+    dict set partition $port,$clock_name,$check [list $slack $time]
+    dict set port_clocks $port $port_clock 1
   }
 }
 close $file
+if {[dict size $partition] == 0} {
+  puts "FAIL inputs: no path in $partition_file"
+  exit 1
+}
+dict for {port clocks} $port_clocks {
+  set first 1
+  foreach clock_name [dict keys $clocks] {
+    set add [expr {$first ? {} : {-add_delay}}]
+    if {[get_property [get_ports $port] direction] eq "input"} {
+      set_input_delay -clock $clock_name 0 {*}$add [get_ports $port]
+    } else {
+      set_output_delay -clock $clock_name 0 {*}$add [get_ports $port]
+    }
+    set first 0
+  }
+}
+# Every port but the clocks and the two resets is compared, as in the
+# partition's own timing. A port without a path there gets delays on both
+# clocks here, so that any arc of the model on it shows as a path.
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set name [get_full_name $port]
+  if {$name in {rst_n cfg_rst_n}} continue
+  lappend ports $name
+  if {![dict exists $port_clocks $name]} {
+    set command [expr {[get_property $port direction] eq "input" ? "set_input_delay" : "set_output_delay"}]
+    $command -clock clk 0 $port
+    $command -clock cfg_clk 0 -add_delay $port
+  }
+}
 
 # The integration notes ask for 15 ps of margin on the models, so a model
 # that shows more margin than the partition has by more than that fails.
+# Each port is compared clock by clock: an input with the clock that
+# captures it, an output with the clock that launches it, so that an
+# output launched from both clocks (ce_tready) is compared path for path.
 set optimism_limit 15.0
+set compared 0
+set worst_optimism -1e9
+set worst_path ""
 set table [open $view_dir/readback_$corner.txt w]
-puts $table [format "%-12s %-5s %10s %10s %10s %10s %8s" port check slack_part time_part slack_top time_top diff]
+puts $table [format "%-12s %-8s %-5s %10s %10s %10s %10s %8s" port clock check slack_part time_part slack_top time_top diff]
 foreach port $ports {
   set direction [get_property [get_ports $port] direction]
-  foreach check {max min} {
-    if {![dict exists $partition $port,$check]} {
-      puts "FAIL $port $check: not in $partition_file"
-      incr failures
-      continue
-    }
-    lassign [dict get $partition $port,$check] partition_slack partition_time
-    if {$direction eq "input"} {
-      set ends [find_timing_paths -from [get_ports $port] -path_delay $check]
-    } else {
-      set ends [find_timing_paths -to [get_ports $port] -path_delay $check]
-    }
-    if {[llength $ends] == 0} {
-      puts "FAIL $port $check: no path through the model"
-      incr failures
-      continue
-    }
-    set end [lindex $ends 0]
-    set points [get_property $end points]
-    set slack [get_property $end slack]
-    report_checks -path_delay $check [expr {$direction eq "input" ? "-from" : "-to"}] [get_ports $port] -format full_clock_expanded
-
-    # Compare the margin behind an input pin (slack plus the arrival for
-    # setup, slack less the arrival for hold) and the arrival at an output.
-    # The top's inputs arrive at 0, its input delay.
-    if {$direction eq "input"} {
-      set time 0.0
-      if {$check eq "max"} {
-        set difference [expr {($partition_slack + $partition_time) - ($slack + $time)}]
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    foreach check {max min} {
+      if {$direction eq "input"} {
+        set path_args [list -from [get_ports $port] -to $clock]
       } else {
-        set difference [expr {($partition_slack - $partition_time) - ($slack - $time)}]
+        set path_args [list -from $clock -to [get_ports $port]]
       }
-    } else {
-      set time [get_property [lindex $points end] arrival]
-      set difference [expr {$partition_time - $time}]
-    }
-    puts $table [format "%-12s %-5s %10.2f %10.2f %10.2f %10.2f %8.2f" $port $check \
-      $partition_slack $partition_time $slack $time $difference]
-    puts [format "top: %s %s partition %.2f ps, model %.2f ps, difference %.2f ps" $port $check \
-      [expr {$direction eq "input" ? $partition_slack : $partition_time}] \
-      [expr {$direction eq "input" ? $slack : $time}] $difference]
-    set optimism [expr {$direction eq "output" && $check eq "max" ? $difference : -$difference}]
-    if {$optimism > $optimism_limit} {
-      puts [format "FAIL %s %s: the model shows %.2f ps more margin than the partition has" $port $check $optimism]
-      incr failures
+      set ends [find_timing_paths {*}$path_args -path_delay $check]
+      set in_partition [dict exists $partition $port,$clock_name,$check]
+      if {!$in_partition && [llength $ends] == 0} continue
+      if {!$in_partition} {
+        puts "FAIL $port $clock_name $check: the model has a path that the partition's own timing lacks"
+        incr failures
+        continue
+      }
+      if {[llength $ends] == 0} {
+        puts "FAIL $port $clock_name $check: no path through the model"
+        incr failures
+        continue
+      }
+      lassign [dict get $partition $port,$clock_name,$check] partition_slack partition_time
+      set end [lindex $ends 0]
+      set points [get_property $end points]
+      set slack [get_property $end slack]
+      if {$port in {ce_tvalid ce_tready rpt_tready rpt_tvalid axil_wvalid axil_rvalid}} {
+        report_checks {*}$path_args -path_delay $check -format full_clock_expanded
+      }
+
+      # Compare the margin behind an input pin (slack plus the arrival for
+      # setup, slack less the arrival for hold) and the arrival at an output.
+      # The arrival at an input counts the driving cell's delay on both
+      # sides, on a delay of 0 at the top's port.
+      if {$direction eq "input"} {
+        set time [get_property [lindex $points 0] arrival]
+        if {$check eq "max"} {
+          set difference [expr {($partition_slack + $partition_time) - ($slack + $time)}]
+        } else {
+          set difference [expr {($partition_slack - $partition_time) - ($slack - $time)}]
+        }
+      } else {
+        set time [get_property [lindex $points end] arrival]
+        set difference [expr {$partition_time - $time}]
+      }
+      incr compared
+      puts $table [format "%-12s %-8s %-5s %10.2f %10.2f %10.2f %10.2f %8.2f" $port $clock_name $check \
+        $partition_slack $partition_time $slack $time $difference]
+      set optimism [expr {$direction eq "output" && $check eq "max" ? $difference : -$difference}]
+      if {$optimism > $worst_optimism} {
+        set worst_optimism $optimism
+        set worst_path "$port $clock_name $check"
+      }
+      if {$optimism > $optimism_limit} {
+        puts [format "FAIL %s %s %s: the model shows %.2f ps more margin than the partition has" $port $clock_name $check $optimism]
+        incr failures
+      }
     }
   }
+}
+puts [format "top: %d paths compared, the model's largest optimism %.2f ps (%s)" $compared $worst_optimism $worst_path]
+if {$compared != [dict size $partition]} {
+  puts "FAIL inputs: [dict size $partition] paths in $partition_file, $compared compared"
+  incr failures
 }
 close $table
 puts "top: wrote $view_dir/readback_$corner.txt"
