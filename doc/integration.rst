@@ -8,8 +8,8 @@ that rate on ``cfg_clk``, and contains nine SRAM macros. This note gives what
 you need to place, connect, time and test the partition from its hand-off
 views.
 
-The figures below come from run ``flow-21``, which is **not signed off**
-(see `Sign-off status`_).
+The figures below come from run ``flow-22``, whose sign-off gave SIGNOFF
+PASS (see `Sign-off status`_).
 
 Hand-off views
 --------------
@@ -66,7 +66,7 @@ paths between the clocks.
 Both pins enter on M5 near the middle of the south edge. Balance the SoC's
 registers on the partition's interfaces to the mean insertion delay below.
 
-.. list-table:: Mean clock arrival at the registers (run ``flow-21``, ``make flow-check-clocks``)
+.. list-table:: Mean clock arrival at the registers, from which the budgets count (run ``flow-22``, sign-off's ``clock_arrival`` figures)
    :header-rows: 1
 
    * - Clock
@@ -74,13 +74,13 @@ registers on the partition's interfaces to the mean insertion delay below.
      - TT
      - FF
    * - ``clk``
-     - 363.0 ps
-     - 286.9 ps
+     - 363.1 ps
+     - 287.0 ps
      - 246.9 ps
    * - ``cfg_clk``
-     - 354.1 ps
-     - 275.9 ps
-     - 234.9 ps
+     - 354.2 ps
+     - 276.0 ps
+     - 232.1 ps
 
 Each timing model also carries the earliest and latest register arrival of
 each clock as its minimum and maximum clock tree path, and its setup, hold
@@ -143,19 +143,24 @@ On the east edge the ``axil_`` pins take 3% to 29% of the height and the
 Read each corner's two timing models together, the first for the timer's
 max analysis and the second for its min analysis (in OpenSTA,
 ``read_liberty -max`` and ``read_liberty -min``). Their clock-to-output
-arcs give the latest and the earliest arrival at each output, set to the
-partition's own arrivals at the budgeted load above. The models were written without the inputs'
-driving cell, so that the SoC times its own drivers, and with the clock
-pins at the transition that a ``BUFx4_ASAP7_75t_L`` gives on them (54 ps
-at SS, 28 ps at FF). Their setup and hold values already contain the
-partition's 5% derate on its internal paths, so apply your derate to the
-models' delay arcs only, as OpenSTA does. In the read-back of the views
-of run ``flow-21`` (``make flow-views-check``, 24 arcs) the models were
-within 14.7 ps of the partition's own timing at SS and within 6.0 ps at FF,
-except the fast model's ``ce_tready`` setup arc, which is 21.7 ps
-optimistic. Keep 15 ps of margin on paths through the partition's ports,
-and 25 ps on ``ce_tready`` at the fast corner, until the views are rebuilt
-from a signed-off database.
+arcs give the latest and the earliest arrival at each output from each
+clock that launches it, set to the partition's own arrivals at the budgeted
+load above; ``ce_tready`` has an arc from ``clk`` and one from
+``cfg_clk``. The models were written without the inputs' driving cell, so
+that the SoC times its own drivers. Their setup and hold values are single
+numbers that do not follow the transition at the pin, so every input,
+the clock pins included, was given the transition that a
+``BUFx4_ASAP7_75t_L`` gives it on its own load: at most 23.6 ps at SS and
+13.2 ps at FF. Drive each input with an edge no slower than that, or add
+the difference that a slower edge makes to your margin. The setup and hold
+values already contain the partition's 5% derate on its internal paths,
+so apply your derate to the models' delay arcs only, as OpenSTA does.
+Keep 15 ps of margin on paths through every port of the partition.
+In the read-back of the views of run ``flow-22`` (``make flow-views-check``),
+every port but the clocks and the two resets was timed clock by clock in
+the partition's own timing and in a top that holds the models: all 880
+paths agree within 2.62 ps at SS and 1.23 ps at FF. The two resets are
+bounded by ``set_max_delay`` in the SDC and were not read back.
 
 Supply
 ------
@@ -186,7 +191,7 @@ straps. The partition's share of the 3% static drop per rail is 1.0%, and
 the other 2.0% belongs to the SoC's M8 and M9. If your M8 straps lie
 elsewhere or farther apart, the partition's drop changes with them.
 
-.. list-table:: Run ``flow-21``
+.. list-table:: Run ``flow-22``
    :header-rows: 1
 
    * - Figure
@@ -269,7 +274,7 @@ Every flop except the reset synchronizers is a scan flop (``SDFHx1``, whose
 only output is inverted), stitched into 16 chains by placement. No chain
 crosses a clock domain.
 
-.. list-table:: Chains of run ``flow-21``
+.. list-table:: Chains of run ``flow-22``
    :header-rows: 1
 
    * - Chains
@@ -299,7 +304,7 @@ high). Change the scan inputs and sample the scan outputs while both
 clocks are low. The longest chain needs 1,399 shift cycles. Only shift is timed, with budgets
 of 4 ns on every port against the 10 ns period. Capture is not constrained
 or signed off. The shift simulation of the routed netlist of run
-``flow-21`` passed on all 16 chains.
+``flow-22`` passed on all 16 chains.
 
 SRAMs
 -----
@@ -317,12 +322,11 @@ SRAMs' pins and did not see inside them.
 Sign-off status
 ---------------
 
-Run ``flow-21`` built the layout that the views now come from, with the
-sensor keep-out clear on M1 to M7. Its sign-off gave SIGNOFF OPEN, so the
-partition is not signed off. Setup (+6.51 ps at SS) and hold (+14.53 ps at
-SS, +15.01 ps at TT, +5.42 ps at FF) are met in both modes, and DRC (on a
-sample of windows), LVS (traced), routing and static IR drop (0.89% on
-VDD, 0.94% on VSS) pass. Two items are open: slew on SE pins of the
-scan-enable tree (worst 379.2 ps at SS and 371.5 ps at FF against 320),
-and the fast model's ``ce_tready`` setup arc, 21.7 ps more optimistic
-than the partition's own timing.
+Run ``flow-22`` built the layout that the views come from, with the
+sensor keep-out clear on M1 to M7, and its sign-off gave SIGNOFF PASS (29
+checks pass). Setup (+6.51 ps at SS) and hold (+14.30 ps at SS, +15.00
+ps at TT, +5.42 ps at FF) are met in both modes, no pin exceeds its slew
+(worst 288.9 ps against 320) or capacitance limit, and DRC (on the
+deck's sample of windows), LVS (traced), routing and static IR drop (0.89%
+on VDD, 0.94% on VSS) pass. Every path through an SRAM rests on the kit's
+typical-only SRAM views, so those figures are estimates (see `SRAMs`_).

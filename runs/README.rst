@@ -561,6 +561,20 @@ SRAM rests on the kit's typical-only SRAM views and is an estimate.
      - 0 on both global routes that the reroute follows
      - 0 after the full reroute
      - ``flow21.rst``
+   * - ``flow-22``
+     - ``03ebb78ce729``
+     - from run ``flow-21``'s reroute at ``bd08a9b``: slew repair with a
+       route of the changed nets, Vt swaps, GDS, views and sign-off:
+       SIGNOFF PASS
+     - 225,188 standard cells
+     - 29,718 (design area 34,166 less 4,448 of SRAMs)
+     - 52%
+     - +6.51
+     - 0
+     - +14.30 slow, +5.42 fast, both modes
+     - 0 on all three global routes that the final wires follow
+     - 0 after the slew repair's route
+     - ``flow22.rst``
 
 Run ``flow-14`` went through the whole sign-off, whose verdict was
 SIGNOFF FAIL (``signoff_flow14.rst``); ``signoff.csv`` holds that run's

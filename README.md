@@ -20,67 +20,67 @@ ingest (amber), loader (sky blue), pair engine 0 (blue), pair engine 1
 CSR (dark grey). The four port-buffer SRAMs lie in the west, the column
 store's four SRAMs stand beside them, and the user store sits on the east
 edge; the red square is the sensor keep-out. The routed M2 to M5 of run
-`flow-21` is drawn in `runs/layout.png` (`flow/scripts/layout_picture.py`
+`flow-22` is drawn in `runs/layout.png` (`flow/scripts/layout_picture.py`
 on its GDS); the white square near the middle is the keep-out.
 
 ## Targets and results
 
-The figures below come from run `flow-21` (`runs/flow21.rst`): `make
-flow-grt` and `make signoff SIGNOFF_ARGS="--record -j 12"` from an empty
-build folder on the RTL `03ebb78ce729`, with the scripts of commit
-`d754955` (the later commits change checks and documents only). Its layout
-keeps the sensor keep-out clear on M1 to M7. Sign-off times each mode at
-each corner alone; the partition is one level, so its timing is the flat
-timing. Every path through an SRAM rests on the kit's typical-only SRAM
-views, so those figures are estimates. The verdict is SIGNOFF OPEN: 28 checks
-pass and `electrical` fails only on its pending row, so the partition is
-not signed off.
+The figures below come from run `flow-22` (`runs/flow22.rst`): `make
+flow-gds` from run `flow-21`'s databases up to the full reroute, whose
+stage keys were unchanged, then `make signoff` for the views and the
+project's own checks and `signoff run signoff/quoll_svd.toml -j 12
+--record`, on the RTL `03ebb78ce729` with the scripts of commit `bd08a9b`.
+Run `flow-21` (`runs/flow21.rst`) built the stages up to the reroute from
+an empty build folder. The layout keeps the sensor keep-out clear on M1 to
+M7. Sign-off times each mode at each corner alone; the partition is one
+level, so its timing is the flat timing. Every path through an SRAM rests
+on the kit's typical-only SRAM views, so those figures are estimates. The
+verdict is SIGNOFF PASS: 29 checks pass, and frozen, antenna, rebuilt,
+levels and record do not apply.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| die area (frozen outline) | 67,090 um2 | 289.602 x 231.660 um (67,089 um2), core 287.442 x 229.500 um (1.08 um margin) | `make flow-check-final`, run `flow-21` |
-| starting utilization, aspect | 46%, width 1.25 x height | 46.3%, 1.2501 | `make flow-check-final`, run `flow-21` |
-| utilization, routed | | 52% (225,167 standard cells) | `final.tcl`, `make flow-check-final`, run `flow-21` |
-| sensor keep-out | no shape on M1 to M7, abstract open over it | none of the final database's 3,807,138 shapes on M1 to M7 over it, and no GDS shape on M1 to M7 or V1 to V6; abstract open on M1 to M7 | `make flow-check-final`, `make flow-views-check`, run `flow-21` |
-| setup, SS | 0 ps | WNS +6.51 ps, TNS 0 (after 215 Vt swaps; -14.87 ps before them) | `signoff` `slack`, run `flow-21` |
-| hold, both modes | 0 ps | +14.53 ps at SS, +15.01 at TT, +5.42 at FF | `signoff` `slack`, run `flow-21` |
-| removal (`scan_shift`) | 0 ps | +129.15 ps at SS, +57.12 at FF | `eco_vt.tcl`, run `flow-21` |
-| clock insertion (SS) | 400 ps | `clk` 363.0 ps mean | `make flow-check-clocks`, run `flow-21` |
-| clock skew, `clk` registers and SRAM pins (SS) | 50 ps | 42.4 ps (346.9 to 389.2 ps nominal) | `make flow-check-clocks`, run `flow-21` |
-| port registers from the mean arrival | 44.5 ps | 24.8 ps at SS, 18.9 at TT, 19.0 at FF | `make flow-check-clocks`, run `flow-21` |
-| clock slew at TT | 60 ps | 37.4 ps | `make flow-check-clocks`, run `flow-21` |
-| `cfg_clk` to `clk` mean arrival | within 30 ps | -8.9 ps slow, -12.0 ps fast | `make flow-check-clocks`, run `flow-21` |
-| slew | 320 ps | **open**: 82 pins at SS, 52 at TT, 80 at FF, all but one of them SE pins; worst 379.2 ps at SS, 371.5 ps at FF | `signoff` `electrical`, run `flow-21` |
-| global-route overflow, central network | 0 | 0 on both global routes that the reroute follows (the global-routing stage's and the ECO's) | `make flow-check-overflow`, run `flow-21` |
-| detailed-route violations | 0 | 0 after six passes of the full reroute | run `flow-21` |
-| DRC (kit deck) | 0 | passes on the check's sample of 140 of 696 windows; 74,014 markers in 15 rules that stock blocks break too are not judged | `signoff` `drc`, run `flow-21` |
-| LVS (traced from the GDS) | clean | passes | `signoff` `lvs`, run `flow-21` |
-| rtl check | every next state | passes; 389 of 64,863 compare points on 20,000 random cycles | `signoff` `rtl`, run `flow-21` |
-| power | | 145.2 mW on the workload at 1.125 GHz, 42.1 mW of it in the clock network and 40.7 mW in the SRAMs' Liberty estimate | `signoff` `power`, run `flow-21` |
-| static IR drop | 1.0% per rail | 0.89% VDD, 0.94% VSS, at a clock-gate branch buffer at (122.5, 86.7) um, away from the keep-out | `signoff` `ir`, run `flow-21` |
-| SLVT share | 35% of cells | 9.1% (20,550 of 225,167) | `make flow-check-final`, run `flow-21` |
-| scan | 16 chains | 15 of 1,398 or 1,399 on `clk`, 1 of 57 on `cfg_clk`, each in one domain; shift simulation of the routed netlist passes (23,747 bits) | `make flow-check-final`, `make scan-sim-final`, run `flow-21` |
-| views read-back | model arcs match the partition | **open**: `ce_tready` setup arc at FF 21.69 ps optimistic in the fast model; every other arc within 6.01 ps at FF and 14.69 ps at SS | `make flow-views-check`, run `flow-21` |
+| die area (frozen outline) | 67,090 um2 | 289.602 x 231.660 um (67,089 um2), core 287.442 x 229.500 um (1.08 um margin) | `make flow-check-final`, run `flow-22` |
+| starting utilization, aspect | 46%, width 1.25 x height | 46.3%, 1.2501 | `make flow-check-final`, run `flow-22` |
+| utilization, routed | | 52% (225,188 standard cells) | `final.tcl`, `make flow-check-final`, run `flow-22` |
+| sensor keep-out | no shape on M1 to M7, abstract open over it | none of the final database's 3,807,114 shapes on M1 to M7 over it, and no GDS shape on M1 to M7 or V1 to V6; abstract open on M1 to M7 | `make flow-check-final`, `make flow-views-check`, run `flow-22` |
+| setup, SS | 0 ps | WNS +6.51 ps, TNS 0 (after 215 Vt swaps; -14.87 ps before them); +150.3 ps at TT, +209.4 at FF | `signoff` `slack`, run `flow-22` |
+| hold, both modes | 0 ps | +14.30 ps at SS, +15.00 at TT, +5.42 at FF | `signoff` `slack`, run `flow-22` |
+| removal (`scan_shift`) | 0 ps | +129.1 ps at SS, +81.2 at TT, +56.9 at FF | `signoff` `slack`, run `flow-22` |
+| clock insertion (SS) | 400 ps | `clk` 363.1 ps mean | `make flow-check-clocks`, run `flow-22` |
+| clock skew, `clk` registers and SRAM pins (SS) | 50 ps | 42.3 ps (346.9 to 389.2 ps nominal) | `make flow-check-clocks`, run `flow-22` |
+| port registers from the mean arrival | 44.5 ps | 24.8 ps at SS, 18.9 at TT, 19.0 at FF | `make flow-check-clocks`, run `flow-22` |
+| clock slew at TT | 60 ps | 37.4 ps | `make flow-check-clocks`, run `flow-22` |
+| `cfg_clk` to `clk` mean arrival | within 30 ps | -8.8 ps slow, -11.9 ps fast | `make flow-check-clocks`, run `flow-22` |
+| slew, capacitance | 320 ps, Liberty's limits | 0 pins over in both modes at every corner; worst slew 268.9 ps at SS, 288.9 ps at FF (an SE pin), worst capacitance 16.99 of 23.04 fF | `signoff` `electrical`, run `flow-22` |
+| global-route overflow, central network | 0 | 0 on all three global routes that the final wires follow (the global-routing stage's, the ECO's and the slew repair's) | `make flow-check-overflow`, run `flow-22` |
+| detailed-route violations | 0 | 0 after four passes of the slew repair's route | run `flow-22` |
+| DRC (kit deck) | 0 | passes on the check's sample of 140 of 696 windows; 74,010 markers in 15 rules that stock blocks break too are not judged | `signoff` `drc`, run `flow-22` |
+| LVS (traced from the GDS) | clean | passes | `signoff` `lvs`, run `flow-22` |
+| rtl check | every next state | passes; 389 of 64,863 compare points on 20,000 random cycles | `signoff` `rtl`, run `flow-22` |
+| power | | 145.2 mW on the workload at 1.125 GHz, 42.1 mW of it in the clock network and 40.7 mW in the SRAMs' Liberty estimate | `signoff` `power`, run `flow-22` |
+| static IR drop | 1.0% per rail | 0.89% VDD, 0.94% VSS, at a clock-gate branch buffer at (122.5, 86.7) um, away from the keep-out | `signoff` `ir`, run `flow-22` |
+| SLVT share | 35% of cells | 9.1% (20,550 of 225,188) | `make flow-check-final`, run `flow-22` |
+| scan | 16 chains | 15 of 1,398 or 1,399 on `clk`, 1 of 57 on `cfg_clk`, each in one domain; shift simulation of the routed netlist passes (23,747 bits) | `make flow-check-final`, `make scan-sim-final`, run `flow-22` |
+| views read-back | 15 ps of model optimism at most | 880 paths through every port but the clocks and resets, clock by clock: within 2.62 ps at SS and 1.23 ps at FF | `make flow-views-check`, run `flow-22` |
 | cycles per matrix, sustained | 250 at `LANES = 1` | 230 | bench run `workload` |
-| step loop | 66 cycles | 55 | `scripts/step_loop.sh`, run `flow-21` |
-| synthesized cells | 400,000 | 199,824 | `signoff` `size`, run `flow-21` |
-| testbench, gate-level | 12 runs, BENCH PASS | 16 of 16 bench items, 24 of 24 gatesim | `signoff` `bench`, `gatesim`, run `flow-21` |
-| own checks as faults | each seen to fail | 10 of 10 | `signoff` `faults`, run `flow-21` |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 pass; `electrical` open (slew above) | run `flow-21` |
-| route memory, time | | route stage 46.5 GB resident, 1.2 GB swap; full reroute 46.5 GB, no swap, detailed route 1 h 42 min on fifteen threads | run `flow-21` |
+| step loop | 66 cycles | 55 | `scripts/step_loop.sh`, run `flow-22` |
+| synthesized cells | 400,000 | 199,824 | `signoff` `size`, run `flow-22` |
+| testbench, gate-level | 12 runs, BENCH PASS | 16 of 16 bench items, 24 of 24 gatesim | `signoff` `bench`, `gatesim`, run `flow-22` |
+| own checks as faults | each seen to fail | 10 of 10 | `signoff` `faults`, run `flow-22` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 pass | run `flow-22` |
+| route memory, time | | full reroute 46.5 GB resident, detailed route 1 h 42 min (run `flow-21`); slew repair's route 44.3 GB resident, detailed route 54 min, on fifteen threads | runs `flow-21`, `flow-22` |
 
 ## Status
 
-The partition is **not signed off**. Run `flow-21` built the layout of the
-present scripts from an empty build folder, with the sensor keep-out clear
-on M1 to M7 and open in the abstract. Two items are open in
-`signoff/pending`: slew on SE pins, because no stage after the ECO's full
-reroute repairs slew, and the fast model's `ce_tready` setup arc, whose
-cause has not been looked into. Sign-off gave SIGNOFF OPEN (28 checks pass, `electrical` open). The
-project's own checks pass on the final database but for the views'
-read-back; the floorplan check passed there once its clock walk took the
-tree's trim cells (`runs/flow21.rst`). No release 1.0 is
-marked.
+The partition is **signed off**: run `flow-22` gave SIGNOFF PASS. Its
+layout keeps the sensor keep-out clear on M1 to M7 and open in the
+abstract, and `signoff/pending` is empty. The slew repair on the full
+reroute's extraction (`flow/scripts/eco_slew.tcl`) took every pin within
+its slew limit, and the hand-off views read back within 2.62 ps of the
+partition's own timing on every port that has a path. The project's own
+checks of the routed partition all pass on this run. No release 1.0 is
+marked, and `signoff run --release` has not been run.
 
 ## RTL freeze
 
@@ -114,8 +114,8 @@ is required.
 | `make flow-cts-tree`, `make flow-cts`, `make scan-sim-cts` | clock trees, then the scan order and timing repair on them, and the shift simulation of the reordered chains |
 | `make flow-check-clocks-tree`, `make flow-check-clocks` | the clock trees against the plan at the tree stage and on the routed parasitics |
 | `make flow-grt`, `make flow-check-overflow-grt` | global routing, and an early look at overflow in the central network |
-| `make flow-route`, `make flow-eco`, `make flow-check-overflow` | detailed routing, then the timing ECO on the route's extracted parasitics and its full reroute, and the check that fails on overflow in the central network of both global routes that the reroute follows (the global-routing stage's, for the nets that the ECO left alone, and the ECO's own, for the nets it changed) |
-| `make flow-final`, `make flow-gds`, `make flow-views`, `make flow-views-check` | final database and parasitics, GDS, hand-off views (in `build/flow/views`) and their read-back |
+| `make flow-route`, `make flow-eco`, `make flow-eco-slew`, `make flow-check-overflow` | detailed routing, then the timing ECO on the route's extracted parasitics and its full reroute, the slew repair on the reroute's extraction with a route of the nets that it changes, and the check that fails on overflow in the central network of the three global routes that the final wires follow (the global-routing stage's, for the nets that the ECO left alone, the ECO's own, for the nets it changed, and the slew repair's) |
+| `make flow-final`, `make flow-gds`, `make flow-views`, `make flow-views-check` | Vt swaps, final database and parasitics, GDS, hand-off views (in `build/flow/views`) and their read-back on every port, clock by clock |
 | `make flow-check-ir` | static IR drop of the placed database from a sign-off power table |
 | `make check-floorplan` | holds the stitched database and its abstract to the floorplan and scan targets: the frozen outline, the keep-out clear on M1 to M7 and open in the abstract, the 16 chains each in one clock domain |
 | `make early` | `signoff run --early` on the placed database |
