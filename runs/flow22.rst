@@ -184,12 +184,16 @@ All of them pass on this run's databases and views:
 - Step loop: 55 cycles. Shift simulation of the routed netlist: SCAN PASS,
   23,747 bits on 16 chains. Four-state reset simulation: FOURSTATE PASS.
 
+After a change to a comment of ``views.tcl``, ``make flow-views-check``
+wrote the views again and read them back: the four read-back tables are
+identical to those of the sign-off run, and both corners pass.
+
 CI
 --
 
 A clean clone of ``eaef981`` with an empty HOME passed ``.ci/run`` on this
-machine in 33 minutes. The later commits change documents and run records
-only.
+machine in 33 minutes. The later commits change documents, run records
+and a comment of ``views.tcl``.
 
 Not done
 --------

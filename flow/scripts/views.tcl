@@ -50,10 +50,8 @@ foreach {file_name pattern} [list $drive_sdc {^\s*source\s} $model_sdc {^\s*(set
 # input transitions
 # The model's setup and hold values are scalars, so they cannot follow the
 # transition that the top's driver gives each input, and the partition's
-# first cell behind a pin is slower on a slow edge (on run flow-21 the
-# model of the cfg_clk inputs, with an ideal edge at the pins, was up to
-# 15.7 ps optimistic at SS against a BUFx4_ASAP7_75t_L driving them). Each
-# input, the clocks included, therefore gets the rising and falling
+# first cell behind a pin is slower on a slower edge. Each input, the
+# clocks included, therefore gets the rising and falling
 # transition that the SDC's driving cell gives it on its own load. A
 # session of its own, with the driving cells, measures them, since the
 # timer keeps a driving cell once set.

@@ -78,7 +78,8 @@ layout keeps the sensor keep-out clear on M1 to M7 and open in the
 abstract, and `signoff/pending` is empty. The slew repair on the full
 reroute's extraction (`flow/scripts/eco_slew.tcl`) took every pin within
 its slew limit, and the hand-off views read back within 2.62 ps of the
-partition's own timing on every port that has a path. The project's own
+partition's own timing on every path through the ports but the clocks and
+the two resets. The project's own
 checks of the routed partition all pass on this run. No release 1.0 is
 marked, and `signoff run --release` has not been run.
 
