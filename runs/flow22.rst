@@ -160,7 +160,8 @@ The sign-off's clock arrivals, from which the port budgets count, are
 ps at SS, TT and FF. The clock-tree check's nominal means are the same at
 SS and TT but 238.2 and 226.3 ps at FF; the flow's stages print 246.9 ps
 for ``clk`` at FF too. The integration notes give sign-off's figures; why
-the check reads 8.7 ps less at FF has not been looked into.
+the check reads 8.7 ps (``clk``) and 5.8 ps (``cfg_clk``) less at FF has not
+been looked into.
 
 The project's own checks
 ------------------------
