@@ -356,10 +356,11 @@ flow-grt: $(FLOW_DIR)/grt.odb
 
 # detailed routing and filler
 $(FLOW_DIR)/route.key: $(FLOW_DIR)/grt.key FORCE
-	@$(FLOW_STAMP) $@ $< flow/scripts/route.tcl
+	@$(FLOW_STAMP) $@ $< flow/scripts/route.tcl flow/scripts/drt_windows.tcl
 
-# The router holds about 47 GB and pushes up to 20 GB more to swap.
-FLOW_ROUTE_MEMORY_GB := 80
+# The router's peak resident memory in windows of 15 gcells (drt_windows.tcl)
+# is measured in runs/route_memory.rst; the limit leaves room above it.
+FLOW_ROUTE_MEMORY_GB := 40
 FLOW_CHECK_MEMORY = @total=$$(awk '/^(MemTotal|SwapTotal):/ {sum += $$2} END {print int(sum / 1048576)}' /proc/meminfo); \
   if [ $$total -lt $(FLOW_ROUTE_MEMORY_GB) ]; then \
     echo "error: detailed routing needs $(FLOW_ROUTE_MEMORY_GB) GB of memory and swap, this machine has $$total GB (see README.md)"; \
@@ -385,7 +386,7 @@ $(FLOW_DIR)/eco_repair.odb: $(FLOW_DIR)/eco_repair.key $(FLOW_DIR)/route.odb
 	$(call FLOW_OPENROAD,eco,$(FLOW_DETAIL_ROUTE_THREADS))
 
 $(FLOW_DIR)/eco.key: $(FLOW_DIR)/eco_repair.key FORCE
-	@$(FLOW_STAMP) $@ $< flow/scripts/eco_route.tcl
+	@$(FLOW_STAMP) $@ $< flow/scripts/eco_route.tcl flow/scripts/drt_windows.tcl
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.key $(FLOW_DIR)/eco_repair.odb
 	$(FLOW_CHECK_MEMORY)
@@ -398,7 +399,7 @@ flow-eco: $(FLOW_DIR)/eco.odb
 # slew, capacitance and fanout repair on the reroute's extraction, with an
 # incremental route of the nets that it changes
 $(FLOW_DIR)/eco_slew.key: $(FLOW_DIR)/eco.key FORCE
-	@$(FLOW_STAMP) $@ $< flow/scripts/eco_slew.tcl flow/scripts/ports.tcl flow/scripts/modes.tcl \
+	@$(FLOW_STAMP) $@ $< flow/scripts/eco_slew.tcl flow/scripts/drt_windows.tcl flow/scripts/ports.tcl flow/scripts/modes.tcl \
 	  flow/constraints/quoll_svd_flow_shift.sdc
 
 $(FLOW_DIR)/eco_slew.odb: $(FLOW_DIR)/eco_slew.key $(FLOW_DIR)/eco.odb

@@ -19,6 +19,7 @@
 # flow-18), without DRT-1231.
 
 source flow/scripts/load.tcl
+source flow/scripts/drt_windows.tcl
 load_stage eco_repair
 
 set report_dir $flow_dir/reports
@@ -77,6 +78,7 @@ foreach net [$block getNets] {
 }
 puts "ECO reroute: wires of $removed nets removed, every net is routed again"
 
+# The router routes every net in windows of 15 gcells (drt_windows.tcl).
 # A pin that the router finds without access (DRT-1231) costs its net's
 # wires, and the route is run again, at most three times. The error's
 # message is its code alone, and the pin is named only in the router's
@@ -86,7 +88,7 @@ set access_retries 0
 while {1} {
   file delete -force $drc_report
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1} message]
+  set failed [catch {route_in_windows 15 64 -output_drc $drc_report -drc_report_iter_step 10 -verbose 1} message]
   set output [utl::teeStringEnd]
   if {!$failed} break
   set pin_name ""

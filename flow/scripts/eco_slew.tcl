@@ -12,6 +12,7 @@ set_mode func
 source flow/scripts/load.tcl
 source flow/scripts/ports.tcl
 source flow/scripts/modes.tcl
+source flow/scripts/drt_windows.tcl
 define_shift_scenes
 set scenes {slow fast shift_slow shift_fast}
 
@@ -188,7 +189,8 @@ if {[dict size $changed_nets] == 0} {
 # then routes them. Nets that it leaves in a violation lose their wires
 # and are routed again once more; a pin without access
 # (DRT-1231) costs its net's wires likewise, at most three times. Each
-# detailed route passes over the whole die, about an hour at this size.
+# detailed route passes over the whole die, in windows of 15 gcells in its
+# first three passes (drt_windows.tcl).
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 proc destroy_wires {nets} {
@@ -252,7 +254,7 @@ while {[llength $to_route] > 0} {
   stage_note "global route of round $round done"
   file delete -force $drc_report
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1} message]
+  set failed [catch {route_in_windows 15 64 -output_drc $drc_report -drc_report_iter_step 10 -verbose 1} message]
   set output [utl::teeStringEnd]
   if {$failed} {
     set pin_name ""

@@ -17,12 +17,13 @@ if {![grt::have_routes]} {
 # repairs on it and then routes every net again (eco_route.tcl), so the
 # wires of this route do not reach the GDS. The router's first pass routes
 # every net, and its later passes only mend spacing and shorts in small
-# windows, so this stage stops early. The last iteration given is 1, which
-# runs passes 0 and 1.
+# windows, so this stage stops early. The last pass given is 1, which
+# runs passes 0 and 1. Both route every net in windows of 15 gcells, which
+# keeps the router's memory within a 48 GB machine (drt_windows.tcl).
+source flow/scripts/drt_windows.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route \
+route_in_windows 15 1 \
   -output_drc $report_dir/route_drc.rpt \
-  -droute_end_iter 1 \
   -verbose 1
 
 # checkpoint of the routed wires before the checks and the filler
