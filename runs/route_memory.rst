@@ -57,15 +57,27 @@ climb as it was in ``flow-13``.
 Cause
 -----
 
-The router's optimization pass creates a worker for every 7 x 7 gcell
-clip of the die before it starts, sorts them into four interleaved groups,
-and runs each group in batches of up to 1,024 workers, whose results are
-written back only when the whole batch ends (``FlexDR::optimizationFlow``
-in the OpenROAD source, ``BATCHSIZE = 1024``). With 0.57 um gcells the die
-has about 4,230 clips, so the first batch holds a quarter of the die, which
-matches the climb to 40 GB at 20% and the plateau after it. The batch size
-is not a command option, so the memory follows the number of clips in a
-quarter of the die and the size of each clip's routing grid.
+The router's optimization pass creates a worker for every window of
+7 x 7 gcells before it starts, sorts them into four interleaved groups
+(every second window in x and in y), and runs each group in batches of up
+to 1,024 workers, whose results are written back only when the whole batch
+ends (``FlexDR::optimizationFlow`` and ``FlexDR::endWorkersBatch`` in the
+OpenROAD source; the batch size is not a command option). A worker keeps
+its design-rule checker until then: ``FlexDRWorker::main`` frees the
+routing grid when the worker is done, but not the checker, which is built
+over the window and a halo of 2 um (``MTSAFEDIST``, 2,000 database units)
+on every side. With 0.57 um gcells (``DRT-0176``) the die has 73 x 58 =
+4,234 windows, so a group of about 1,058 workers nearly fills one batch,
+and the checkers of a quarter of the die live at once. Each covers
+(4.0 + 4.0 um)^2 = 64 um^2, four times its window, so the batch holds the
+halo three times over. That fits the logs: from 10% to 20% of pass 0,
+when about 420 more workers had ended, memory rose by 42 MB a worker in
+``flow-13`` and by 24 MB a worker in ``flow-20`` (below), and it stayed
+near the batch's level for the rest of the route.
+
+The probes above did not change this: the rail vias are part of what each
+checker holds, and the allocator settings only return memory that is
+freed.
 
 Run flow-14
 -----------
@@ -137,22 +149,120 @@ in iteration 1 in the router's report, and 46.5 GB resident with at most
 which fits the cause above: the memory follows the batch, not the thread
 count. Pass 0 took 46 min 35 s and pass 1 1 h 5 min 15 s on this machine.
 
-Not done
---------
+Windows of 15 gcells (run flow-23)
+----------------------------------
 
-The gcell size was not changed, and no route has run with a change that
-lowers the memory. A route still needs about 47 GB and swap on this
-machine, and the README keeps the swap-file step.
+Every worker carries the same 2 um halo whatever its window, so fewer,
+wider windows hold less halo at once. At 15 gcells (8.55 um) the die has
+34 x 28 = 952 windows, a group about 238, all in one batch, and each
+checker covers (8.55 + 4.0 um)^2 = 158 um^2: about 37,600 um^2 a batch,
+against about 65,300 um^2 for 1,024 workers of 7 gcells. Wider windows
+also cut the halo that each pass builds in all, and each worker routes
+more of its nets without a window edge in the way.
 
-An earlier version of this record named a larger gcell as the lever. By
-the cause above it is the other way round: with about 4,230 clips, each
-of the four groups holds about 1,058, so a batch of 1,024 is nearly a
-whole group, a quarter of the die. Larger gcells give fewer, larger
-clips and still a quarter of the die in a group; only smaller gcells,
-with over 4,096 clips, would make a batch cover less than a quarter, and
-the peak would then fall with the batch's share of the die. That is a
-reading of the source and the log, not a measurement. This build's
-``global_route`` has no gcell-size option (``help global_route``), and
-setting the grid otherwise has not been tried. The ECO's reroute, which
-since run ``flow-19`` routes every net again, holds as much as a route
-(46.9 GB in ``flow-19``).
+``flow/scripts/drt_windows.tcl`` runs the router's own schedule of passes
+one at a time (``detailed_route -single_step_dr``, then ``drt::step_dr``
+for each pass and ``drt::step_end``) and gives the passes that route
+every net in 7-gcell windows 15-gcell windows, with their offsets scaled
+to them. The passes that mend violations keep the router's 7-gcell
+windows: they build workers only where violations are. It does not widen
+the mending windows after a pass in which a worker reported congestion,
+as the router's own loop does. Before the full design, the procedure
+routed the platform's gcd design to 0 violations in four passes, and,
+with ten nets' wires removed, ran its first pass in the router's
+incremental mode and reached 0 again.
+
+Run ``flow-23`` rebuilt the partition from an empty build folder on a
+machine with 49.5 million kB (50.7 GB) of memory and no swap, with the
+stages up to global routing unchanged (the global-route stage read setup
+-77.88 ps, TNS -8.98 ns and hold -18.40 ps, as in ``flow-21``). Its route
+stage, on fifteen threads, alone on the machine, with resident memory
+sampled every 30 s:
+
+Memory is given as the router reports it (its MB over 1,000, as in the
+sections above) and as sampled (kB over 10^6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, pass
+     - Window (gcells)
+     - At 10% of the pass
+     - At 20%
+     - Peak in the router's report
+     - Time
+     - Violations after it
+   * - ``flow-21``, 0
+     - 7
+     - not recorded
+     - not recorded
+     - 47.8 GB over both passes
+     - 30 min 36 s
+     - 43,555
+   * - ``flow-21``, 1
+     - 7
+     - not recorded
+     - not recorded
+     -
+     - 41 min 7 s
+     - 4,424
+   * - ``flow-23``, 0
+     - 15
+     - 15.4 GB
+     - 19.7 GB
+     - 28.0 GB
+     - 23 min 26 s
+     - 26,545
+   * - ``flow-23``, 1
+     - 15
+     - 28.3 GB
+     - 28.3 GB
+     - 30.8 GB
+     - 27 min 26 s
+     - 4,835
+
+The route stage's peak fell from 47.8 GB to 30.8 GB in the router's
+report (31.5 GB resident at the session's highest, no swap in use), and
+the two passes took 51 min in place of 1 h 12 min.
+
+The ECO's full reroute (``eco_route.tcl``) of the same run routed every
+net again in seven passes to 0 violations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Window (gcells), mode
+     - Time
+     - Violations after it
+     - Peak so far in the router's report
+   * - 0
+     - 15, all nets
+     - 23 min 57 s
+     - 26,452
+     - 25.9 GB
+   * - 1
+     - 15, all nets
+     - 26 min 50 s
+     - 4,715
+     - 28.8 GB
+   * - 2
+     - 15, all nets
+     - 25 min 26 s
+     - 3,904
+     - 28.8 GB
+   * - 3
+     - 7, violations
+     - 12 min 39 s
+     - 94
+     - 28.8 GB
+   * - 4 to 6
+     - 7, violations
+     - 6 min 18 s
+     - 14, 13, 0
+     - 28.8 GB
+
+With pin access (3 min 20 s) the reroute took 1 h 39 min (07:33 to 09:12
+UTC), against 1 h 47 min and a 47.6 GB peak in ``flow-21``, whose passes
+left 43,300, 4,645, 2,561, 112, 2 and 0 violations. The session's highest
+resident memory was 29.5 GB, with no swap in use.

@@ -122,12 +122,12 @@ is required.
 | `make early` | `signoff run --early` on the placed database |
 | `make signoff` | builds to GDS and the views, then runs the project's own checks of the routed partition beside the whole `signoff run` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 
-Detailed routing holds about 47 GB resident and pushes up to 20 GB more
-out to swap (`runs/route_memory.rst`), so on a machine with 48 GB give it a
-swap file first (as root):
-
-    fallocate -l 40G /var/cache/swapfile && chmod 600 /var/cache/swapfile
-    mkswap /var/cache/swapfile && swapon /var/cache/swapfile
+Every detailed route runs the router's passes that route every net in
+windows of 15 gcells (`flow/scripts/drt_windows.tcl`). In run `flow-23`,
+on a machine with 50 GB of memory and no swap, the route stage held at
+most 31.5 GB resident and the ECO's full reroute 29.5 GB
+(`runs/route_memory.rst`). Before each detailed route, `make` stops on a
+machine with less than 40 GB (10^9 bytes) of memory and swap together.
 
 Each flow stage saves a database in `build/flow` and is redone only when
 the content of its inputs changes. `.ci/run` installs what is missing and
