@@ -358,10 +358,11 @@ flow-grt: $(FLOW_DIR)/grt.odb
 $(FLOW_DIR)/route.key: $(FLOW_DIR)/grt.key FORCE
 	@$(FLOW_STAMP) $@ $< flow/scripts/route.tcl flow/scripts/drt_windows.tcl
 
-# Memory and swap together, in GB of 10^9 bytes. The router's peak resident
-# memory in windows of 15 gcells (drt_windows.tcl) is measured in
-# runs/route_memory.rst; the limit leaves room above it.
-FLOW_ROUTE_MEMORY_GB := 40
+# Memory and swap together, in GB of 10^9 bytes. With windows of 15 gcells
+# (drt_windows.tcl) the slew repair's session held the most, 42.0 GB
+# resident, and the route stage 31.5 GB (runs/route_memory.rst); the limit
+# leaves 4 GB above the highest for the system.
+FLOW_ROUTE_MEMORY_GB := 46
 FLOW_CHECK_MEMORY = @total=$$(awk '/^(MemTotal|SwapTotal):/ {sum += $$2} END {print int(sum * 1024 / 1e9)}' /proc/meminfo); \
   if [ $$total -lt $(FLOW_ROUTE_MEMORY_GB) ]; then \
     echo "error: detailed routing needs $(FLOW_ROUTE_MEMORY_GB) GB of memory and swap, this machine has $$total GB (see README.md)"; \

@@ -266,3 +266,20 @@ With pin access (3 min 20 s) the reroute took 1 h 39 min (07:33 to 09:12
 UTC), against 1 h 47 min and a 47.6 GB peak in ``flow-21``, whose passes
 left 43,300, 4,645, 2,561, 112, 2 and 0 violations. The session's highest
 resident memory was 29.5 GB, with no swap in use.
+
+The slew repair's route (``eco_slew.tcl``) keeps every wire that it did
+not change, so its first three passes run in the router's incremental
+mode, in 15-gcell windows. Its session also holds the extraction's
+parasitics at both corners and the timing graph of the repair, and the
+router holds every kept wire, so the router started its passes at
+18.3 GB, against 8.3 GB in the route stage. Its 51 changed nets (22 of
+them with wires) were routed in four passes: 360, 63, 24 and 0
+violations after 17 min 50 s, 17 min 56 s, 2 min 36 s and 8 s, with pin
+access 3 min 36 s. The router's report peaked at 41.1 GB (45.3 GB in
+``flow-22``, 7-gcell windows), and the session's highest resident memory
+was 42.0 GB, with no swap in use and 8.4 GB of the machine's memory still
+available at the lowest sample. This stage, not the route stage, sets
+what a machine needs: ``make`` asks for 46 GB of memory and swap before
+each detailed route. Routing in a session of its own, without the
+parasitics and the timing graph, would lower the slew repair's peak; that
+has not been done.

@@ -69,7 +69,7 @@ levels and record do not apply.
 | testbench, gate-level | 12 runs, BENCH PASS | 16 of 16 bench items, 24 of 24 gatesim | `signoff` `bench`, `gatesim`, run `flow-22` |
 | own checks as faults | each seen to fail | 10 of 10 | `signoff` `faults`, run `flow-22` |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 pass | run `flow-22` |
-| route memory, time | | full reroute 46.5 GB resident, detailed route 1 h 42 min (run `flow-21`); slew repair's route 44.3 GB resident, detailed route 54 min, on fifteen threads | runs `flow-21`, `flow-22` |
+| route memory, time | | in 15-gcell windows, on a machine with 50.7 GB and no swap: route stage 31.5 GB resident, its two passes 51 min; full reroute 29.5 GB resident, detailed route with pin access 1 h 39 min; slew repair 42.0 GB resident, its route 42 min; on fifteen threads | run `flow-23` (`runs/route_memory.rst`) |
 
 ## Status
 
@@ -124,10 +124,12 @@ is required.
 
 Every detailed route runs the router's passes that route every net in
 windows of 15 gcells (`flow/scripts/drt_windows.tcl`). In run `flow-23`,
-on a machine with 50 GB of memory and no swap, the route stage held at
-most 31.5 GB resident and the ECO's full reroute 29.5 GB
-(`runs/route_memory.rst`). Before each detailed route, `make` stops on a
-machine with less than 40 GB (10^9 bytes) of memory and swap together.
+on a machine with 50.7 GB of memory and no swap, the route stage held at
+most 31.5 GB resident, the ECO's full reroute 29.5 GB and the slew
+repair, whose session also holds the extraction and the timing graph,
+42.0 GB (`runs/route_memory.rst`). Before each detailed route, `make`
+stops on a machine with less than 46 GB (10^9 bytes) of memory and swap
+together.
 
 Each flow stage saves a database in `build/flow` and is redone only when
 the content of its inputs changes. `.ci/run` installs what is missing and
