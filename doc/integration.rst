@@ -9,7 +9,9 @@ you need to place, connect, time and test the partition from its hand-off
 views.
 
 The figures below come from run ``flow-22``, whose sign-off gave SIGNOFF
-PASS (see `Sign-off status`_).
+PASS (see `Sign-off status`_). The flow's present scripts route in wider
+windows and build a different layout (run ``flow-23``), whose views have
+not been written and which has not been through sign-off.
 
 Hand-off views
 --------------

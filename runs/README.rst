@@ -575,6 +575,21 @@ SRAM rests on the kit's typical-only SRAM views and is an estimate.
      - 0 on all three global routes that the final wires follow
      - 0 after the slew repair's route
      - ``flow22.rst``
+   * - ``flow-23``
+     - ``03ebb78ce729``
+     - from an empty build folder at ``d193b97``, every detailed route in
+       15-gcell windows, on a machine with 50.7 GB and no swap, through
+       the slew repair, Vt swaps and GDS; sign-off not run
+     - 225,197 standard cells before the filler
+     - not taken
+     - 52%
+     - -1.31
+     - -0.001
+     - +10.99 slow, +5.67 fast, both modes (flow's own timing)
+     - 0 on the global-routing stage's route; the ECO's and the slew
+       repair's not checked
+     - 0 after the slew repair's route
+     - ``flow23.rst``, ``route_memory.rst``
 
 Run ``flow-14`` went through the whole sign-off, whose verdict was
 SIGNOFF FAIL (``signoff_flow14.rst``); ``signoff.csv`` holds that run's

@@ -277,7 +277,7 @@ them with wires) were routed in four passes: 360, 63, 24 and 0
 violations after 17 min 50 s, 17 min 56 s, 2 min 36 s and 8 s, with pin
 access 3 min 36 s. The router's report peaked at 41.1 GB (45.3 GB in
 ``flow-22``, 7-gcell windows), and the session's highest resident memory
-was 42.0 GB, with no swap in use and 8.4 GB of the machine's memory still
+was 42.0 GB, with no swap in use and 6.8 GB of the machine's memory still
 available at the lowest sample. This stage, not the route stage, sets
 what a machine needs: ``make`` asks for 46 GB of memory and swap before
 each detailed route. Routing in a session of its own, without the

@@ -59,14 +59,18 @@ report_checks -path_delay max -scenes slow -group_path_count 5 > $report_dir/eco
 # The target keeps 10 ps over sign-off's reading for the closing margin;
 # a round that takes the worst hold slack of any corner under 5 ps is
 # taken back, since sign-off read hold about 1 ps worse than the flow on
-# run flow-15's final extraction (-9.4 against -8.26 ps).
+# run flow-15's final extraction (-9.4 against -8.26 ps). The rounds stop
+# at the target, when a round finds no LVT cell left on the paths, or
+# after eight rounds: on run flow-23's extraction four rounds (175 swaps)
+# took setup from -26.81 to -1.31 ps, each round gaining less.
 set target 10.0
 set hold_floor 5.0
+set rounds 8
 set masters_before {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-lassign [swap_vt_for_setup $target $hold_floor 4] setup_before setup_after swaps
+lassign [swap_vt_for_setup $target $hold_floor $rounds] setup_before setup_after swaps
 puts [format "ECO Vt: setup %.2f -> %.2f ps at the worst corner with %d swaps to SLVT" \
   $setup_before $setup_after [llength $swaps]]
 report_scene_slacks "after the swaps" $scenes eco_vt 2

@@ -73,8 +73,18 @@ levels and record do not apply.
 
 ## Status
 
-The partition is **signed off**: run `flow-22` gave SIGNOFF PASS. Its
-layout keeps the sensor keep-out clear on M1 to M7 and open in the
+Run `flow-22` gave SIGNOFF PASS, and the table above gives its figures.
+Its layout was built by the scripts of commit `bd08a9b`, whose detailed
+routes needed about 47 GB and swap. The present scripts route in
+15-gcell windows and fit a 50.7 GB machine without swap, so their layout
+differs: run `flow-23` (`runs/flow23.rst`) built it from an empty build
+folder up to the GDS, and `signoff run` has **not** been run on it, so
+the layout that `make signoff` now builds is not signed off. In the flow's
+own timing of its final extraction it misses setup by 1.31 ps at SS on one
+endpoint, whose 22 cells are all SLVT already; the miss stands in
+`signoff/pending`.
+
+Run `flow-22`'s layout keeps the sensor keep-out clear on M1 to M7 and open in the
 abstract, and `signoff/pending` is empty. The slew repair on the full
 reroute's extraction (`flow/scripts/eco_slew.tcl`) took every pin within
 its slew limit, and the hand-off views read back within 2.62 ps of the
