@@ -4,10 +4,10 @@
 # parasitics, and sign-off then reads the extraction of the route. This
 # stage extracts the slew repair's database (eco_slew.tcl), times both
 # modes at both corners on that extraction, and swaps LVT cells on the
-# setup paths under the target to their SLVT twins (vt_swap.tcl), which
-# keeps every wire. On flow-15's final database and SPEF, 43 swaps took
-# setup from +0.47 to +8.43 ps against a target of 8 ps, with hold
-# unchanged.
+# setup paths under the target to their SLVT twins (vt_swap.tcl): first
+# the combinational cells, then the registers that launch or capture the
+# paths still under it, then the combinational cells of the paths that
+# are left. A swap keeps every wire.
 
 set_mode func
 source flow/scripts/load.tcl
@@ -57,12 +57,11 @@ report_checks -path_delay max -scenes slow -group_path_count 5 > $report_dir/eco
 
 # swaps
 # The target keeps 10 ps over sign-off's reading for the closing margin;
-# a round that takes the worst hold slack of any corner under 5 ps is
+# a swap that takes the worst hold slack of any corner under 5 ps is
 # taken back, since sign-off read hold about 1 ps worse than the flow on
-# run flow-15's final extraction (-9.4 against -8.26 ps). The rounds stop
-# at the target, when a round finds no LVT cell left on the paths, or
-# after eight rounds: on run flow-23's extraction four rounds (175 swaps)
-# took setup from -26.81 to -1.31 ps, each round gaining less.
+# run flow-15's final extraction (-9.4 against -8.26 ps). Each pass of
+# combinational swaps stops at the target, when a round finds no LVT cell
+# left on the paths, or after eight rounds.
 set target 10.0
 set hold_floor 5.0
 set rounds 8
@@ -71,8 +70,22 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 lassign [swap_vt_for_setup $target $hold_floor $rounds] setup_before setup_after swaps
-puts [format "ECO Vt: setup %.2f -> %.2f ps at the worst corner with %d swaps to SLVT" \
+puts [format "ECO Vt: setup %.2f -> %.2f ps at the worst corner with %d swaps of combinational cells" \
   $setup_before $setup_after [llength $swaps]]
+if {$setup_after < $target} {
+  lassign [swap_vt_of_registers_for_setup $target $hold_floor] before after register_swaps
+  puts [format "ECO Vt: setup %.2f -> %.2f ps with %d swaps of registers" \
+    $before $after [llength $register_swaps]]
+  lappend swaps {*}$register_swaps
+  if {[llength $register_swaps] > 0 && $after < $target} {
+    lassign [swap_vt_for_setup $target $hold_floor $rounds] before after more_swaps
+    puts [format "ECO Vt: setup %.2f -> %.2f ps with %d more swaps of combinational cells" \
+      $before $after [llength $more_swaps]]
+    lappend swaps {*}$more_swaps
+  }
+}
+puts [format "ECO Vt: setup %.2f -> %.2f ps at the worst corner with %d swaps to SLVT in all" \
+  $setup_before [worst_slack -max] [llength $swaps]]
 report_scene_slacks "after the swaps" $scenes eco_vt 2
 report_checks -path_delay max -scenes slow -group_path_count 5 > $report_dir/eco_vt_setup_after.rpt
 report_checks -path_delay min -scenes slow -group_path_count 5 > $report_dir/eco_vt_hold_after.rpt
