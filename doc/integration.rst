@@ -8,10 +8,8 @@ that rate on ``cfg_clk``, and contains nine SRAM macros. This note gives what
 you need to place, connect, time and test the partition from its hand-off
 views.
 
-The figures below come from run ``flow-22``, whose sign-off gave SIGNOFF
-PASS (see `Sign-off status`_). The flow's present scripts route in wider
-windows and build a different layout (run ``flow-23``), whose views have
-not been written and which has not been through sign-off.
+The figures below come from run ``flow-24``, whose sign-off gave SIGNOFF
+PASS (see `Sign-off status`_).
 
 Hand-off views
 --------------
@@ -68,7 +66,7 @@ paths between the clocks.
 Both pins enter on M5 near the middle of the south edge. Balance the SoC's
 registers on the partition's interfaces to the mean insertion delay below.
 
-.. list-table:: Mean clock arrival at the registers, from which the budgets count (run ``flow-22``, sign-off's ``clock_arrival`` figures)
+.. list-table:: Mean clock arrival at the registers, from which the budgets count (run ``flow-24``, sign-off's ``clock_arrival`` figures)
    :header-rows: 1
 
    * - Clock
@@ -76,13 +74,13 @@ registers on the partition's interfaces to the mean insertion delay below.
      - TT
      - FF
    * - ``clk``
-     - 363.1 ps
-     - 287.0 ps
-     - 246.9 ps
+     - 361.5 ps
+     - 285.5 ps
+     - 245.4 ps
    * - ``cfg_clk``
-     - 354.2 ps
-     - 276.0 ps
-     - 232.1 ps
+     - 349.0 ps
+     - 273.0 ps
+     - 228.4 ps
 
 Each timing model also carries the earliest and latest register arrival of
 each clock as its minimum and maximum clock tree path, and its setup, hold
@@ -158,7 +156,7 @@ the difference that a slower edge makes to your margin. The setup and hold
 values already contain the partition's 5% derate on its internal paths,
 so apply your derate to the models' delay arcs only, as OpenSTA does.
 Keep 15 ps of margin on paths through every port of the partition.
-In the read-back of the views of run ``flow-22`` (``make flow-views-check``),
+In the read-back of the views of run ``flow-24`` (``make flow-views-check``),
 every port but the clocks and the two resets was timed clock by clock in
 the partition's own timing and in a top that holds the models: all 880
 paths agree within 2.62 ps at SS and 1.23 ps at FF. The two resets are
@@ -193,7 +191,7 @@ straps. The partition's share of the 3% static drop per rail is 1.0%, and
 the other 2.0% belongs to the SoC's M8 and M9. If your M8 straps lie
 elsewhere or farther apart, the partition's drop changes with them.
 
-.. list-table:: Run ``flow-22``
+.. list-table:: Run ``flow-24``
    :header-rows: 1
 
    * - Figure
@@ -206,8 +204,7 @@ elsewhere or farther apart, the partition's drop changes with them.
      - 0.94% (1.0% allowed), at the same buffer
      - sign-off ``ir``
    * - power on the sustained workload at 1.125 GHz
-     - 145.2 mW, 40.7 mW of it in the SRAMs' Liberty estimate and
-       42.1 mW in the clock network
+     - 145.0 mW, 40.7 mW of it in the SRAMs' Liberty estimate
      - sign-off ``power``
 
 Sensor keep-out
@@ -276,7 +273,7 @@ Every flop except the reset synchronizers is a scan flop (``SDFHx1``, whose
 only output is inverted), stitched into 16 chains by placement. No chain
 crosses a clock domain.
 
-.. list-table:: Chains of run ``flow-22``
+.. list-table:: Chains of run ``flow-24``
    :header-rows: 1
 
    * - Chains
@@ -306,7 +303,7 @@ high). Change the scan inputs and sample the scan outputs while both
 clocks are low. The longest chain needs 1,399 shift cycles. Only shift is timed, with budgets
 of 4 ns on every port against the 10 ns period. Capture is not constrained
 or signed off. The shift simulation of the routed netlist of run
-``flow-22`` passed on all 16 chains.
+``flow-24`` passed on all 16 chains.
 
 SRAMs
 -----
@@ -324,11 +321,11 @@ SRAMs' pins and did not see inside them.
 Sign-off status
 ---------------
 
-Run ``flow-22`` built the layout that the views come from, with the
+Run ``flow-24`` built the layout that the views come from, with the
 sensor keep-out clear on M1 to M7, and its sign-off gave SIGNOFF PASS (29
-checks pass). Setup (+6.51 ps at SS) and hold (+14.30 ps at SS, +15.00
-ps at TT, +5.42 ps at FF) are met in both modes, no pin exceeds its slew
-(worst 288.9 ps against 320) or capacitance limit, and DRC (on the
+checks pass). Setup (+10.02 ps at SS) and hold (+8.15 ps at SS, +14.95
+ps at TT, +5.67 ps at FF) are met in both modes, no pin exceeds its slew
+(worst 306.3 ps against 320) or capacitance limit, and DRC (on the
 deck's sample of windows), LVS (traced), routing and static IR drop (0.89%
 on VDD, 0.94% on VSS) pass. Every path through an SRAM rests on the kit's
 typical-only SRAM views, so those figures are estimates (see `SRAMs`_).

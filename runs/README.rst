@@ -590,9 +590,22 @@ SRAM rests on the kit's typical-only SRAM views and is an estimate.
        repair's not checked
      - 0 after the slew repair's route
      - ``flow23.rst``, ``route_memory.rst``
+   * - ``flow-24``
+     - ``03ebb78ce729``
+     - from run ``flow-23``'s slew repair at ``9b26429``: Vt swaps with
+       register swaps, GDS, views, own checks and sign-off: SIGNOFF PASS
+     - 225,197 standard cells before the filler
+     - 29,719 (design area 34,167 less 4,448 of SRAMs)
+     - 52%
+     - +10.02
+     - 0
+     - +8.15 slow, +14.95 typical, +5.67 fast, both modes
+     - 0 on all three global routes that the final wires follow
+     - 0 after the slew repair's route (run ``flow-23``)
+     - ``flow24.rst``
 
 Run ``flow-14`` went through the whole sign-off, whose verdict was
-SIGNOFF FAIL (``signoff_flow14.rst``); ``signoff.csv`` holds that run's
-figures, as ``signoff run --record`` wrote them. Run ``flow-13`` went through it before, also to SIGNOFF FAIL
+SIGNOFF FAIL (``signoff_flow14.rst``). ``signoff.csv`` holds run
+``flow-24``'s figures, as ``signoff run --record`` wrote them. Run ``flow-13`` went through it before, also to SIGNOFF FAIL
 (``signoff_first.rst``). The grid's sizes are derived in
 ``power_grid.rst``.

@@ -102,11 +102,12 @@ stopped at its cap of four rounds, at the same -1.31 ps; the cap was
 raised to eight (``eco_vt.tcl``), and the fifth round then found no cell
 to swap, so the cap was not the cause.
 
+Run ``flow-24`` (``flow24.rst``) continues from this run's slew-repair
+database and mends the miss with register swaps in the Vt-swap stage.
+
 Not run
 -------
 
 ``signoff run``, the views and their read-back, and the project's own
-checks of the routed partition (``make signoff-own``) were not run on this
-layout. Its sign-off figures are therefore not known, and run
-``flow-22``'s stand in the README, the integration notes and
-``signoff.csv``.
+checks of the routed partition (``make signoff-own``) were not run in this
+run; run ``flow-24`` ran them on the layout that follows from it.

@@ -20,19 +20,20 @@ ingest (amber), loader (sky blue), pair engine 0 (blue), pair engine 1
 CSR (dark grey). The four port-buffer SRAMs lie in the west, the column
 store's four SRAMs stand beside them, and the user store sits on the east
 edge; the red square is the sensor keep-out. The routed M2 to M5 of run
-`flow-22` is drawn in `runs/layout.png` (`flow/scripts/layout_picture.py`
+`flow-24` is drawn in `runs/layout.png` (`flow/scripts/layout_picture.py`
 on its GDS); the white square near the middle is the keep-out.
 
 ## Targets and results
 
-The figures below come from run `flow-22` (`runs/flow22.rst`): `make
-flow-gds` from run `flow-21`'s databases up to the full reroute, whose
-stage keys were unchanged, then `make signoff` for the views and the
-project's own checks and `signoff run signoff/quoll_svd.toml -j 12
---record`, on the RTL `03ebb78ce729` with the scripts of commit `bd08a9b`.
-Run `flow-21` (`runs/flow21.rst`) built the stages up to the reroute from
-an empty build folder. The layout keeps the sensor keep-out clear on M1 to
-M7. Sign-off times each mode at each corner alone; the partition is one
+The figures below come from run `flow-24` (`runs/flow24.rst`): `make
+signoff SIGNOFF_ARGS="--record -j 12"` on the RTL `03ebb78ce729` with the
+scripts of commit `9b26429`, which ran the Vt-swap stage, the final stage,
+the GDS, the views, the project's own checks and `signoff run`. The stages
+before the Vt swaps are those of run `flow-23` (`runs/flow23.rst`), built
+with the same scripts from an empty build folder, every detailed route in
+15-gcell windows, on a machine with 50.7 GB of memory and no swap; their
+stage keys were unchanged. The layout keeps the sensor keep-out clear on
+M1 to M7. Sign-off times each mode at each corner alone; the partition is one
 level, so its timing is the flat timing. Every path through an SRAM rests
 on the kit's typical-only SRAM views, so those figures are estimates. The
 verdict is SIGNOFF PASS: 29 checks pass, and frozen, antenna, rebuilt,
@@ -40,58 +41,52 @@ levels and record do not apply.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| die area (frozen outline) | 67,090 um2 | 289.602 x 231.660 um (67,089 um2), core 287.442 x 229.500 um (1.08 um margin) | `make flow-check-final`, run `flow-22` |
-| starting utilization, aspect | 46%, width 1.25 x height | 46.3%, 1.2501 | `make flow-check-final`, run `flow-22` |
-| utilization, routed | | 52% (225,188 standard cells) | `final.tcl`, `make flow-check-final`, run `flow-22` |
-| sensor keep-out | no shape on M1 to M7, abstract open over it | none of the final database's 3,807,114 shapes on M1 to M7 over it, and no GDS shape on M1 to M7 or V1 to V6; abstract open on M1 to M7 | `make flow-check-final`, `make flow-views-check`, run `flow-22` |
-| setup, SS | 0 ps | WNS +6.51 ps, TNS 0 (after 215 Vt swaps; -14.87 ps before them); +150.3 ps at TT, +209.4 at FF | `signoff` `slack`, run `flow-22` |
-| hold, both modes | 0 ps | +14.30 ps at SS, +15.00 at TT, +5.42 at FF | `signoff` `slack`, run `flow-22` |
-| removal (`scan_shift`) | 0 ps | +129.1 ps at SS, +81.2 at TT, +56.9 at FF | `signoff` `slack`, run `flow-22` |
-| clock insertion (SS) | 400 ps | `clk` 363.1 ps mean | `make flow-check-clocks`, run `flow-22` |
-| clock skew, `clk` registers and SRAM pins (SS) | 50 ps | 42.3 ps (346.9 to 389.2 ps nominal) | `make flow-check-clocks`, run `flow-22` |
-| port registers from the mean arrival | 44.5 ps | 24.8 ps at SS, 18.9 at TT, 19.0 at FF | `make flow-check-clocks`, run `flow-22` |
-| clock slew at TT | 60 ps | 37.4 ps | `make flow-check-clocks`, run `flow-22` |
-| `cfg_clk` to `clk` mean arrival | within 30 ps | -8.8 ps slow, -11.9 ps fast | `make flow-check-clocks`, run `flow-22` |
-| slew, capacitance | 320 ps, Liberty's limits | 0 pins over in both modes at every corner; worst slew 268.9 ps at SS, 288.9 ps at FF (an SE pin), worst capacitance 16.99 of 23.04 fF | `signoff` `electrical`, run `flow-22` |
-| global-route overflow, central network | 0 | 0 on all three global routes that the final wires follow (the global-routing stage's, the ECO's and the slew repair's) | `make flow-check-overflow`, run `flow-22` |
-| detailed-route violations | 0 | 0 after four passes of the slew repair's route | run `flow-22` |
-| DRC (kit deck) | 0 | passes on the check's sample of 140 of 696 windows; 74,010 markers in 15 rules that stock blocks break too are not judged | `signoff` `drc`, run `flow-22` |
-| LVS (traced from the GDS) | clean | passes | `signoff` `lvs`, run `flow-22` |
-| rtl check | every next state | passes; 389 of 64,863 compare points on 20,000 random cycles | `signoff` `rtl`, run `flow-22` |
-| power | | 145.2 mW on the workload at 1.125 GHz, 42.1 mW of it in the clock network and 40.7 mW in the SRAMs' Liberty estimate | `signoff` `power`, run `flow-22` |
-| static IR drop | 1.0% per rail | 0.89% VDD, 0.94% VSS, at a clock-gate branch buffer at (122.5, 86.7) um, away from the keep-out | `signoff` `ir`, run `flow-22` |
-| SLVT share | 35% of cells | 9.1% (20,550 of 225,188) | `make flow-check-final`, run `flow-22` |
-| scan | 16 chains | 15 of 1,398 or 1,399 on `clk`, 1 of 57 on `cfg_clk`, each in one domain; shift simulation of the routed netlist passes (23,747 bits) | `make flow-check-final`, `make scan-sim-final`, run `flow-22` |
-| views read-back | 15 ps of model optimism at most | 880 paths through every port but the clocks and resets, clock by clock: within 2.62 ps at SS and 1.23 ps at FF | `make flow-views-check`, run `flow-22` |
+| die area (frozen outline) | 67,090 um2 | 289.602 x 231.660 um (67,089 um2), core 287.442 x 229.500 um (1.08 um margin) | `make flow-check-final`, run `flow-24` |
+| starting utilization, aspect | 46%, width 1.25 x height | 46.3%, 1.2501 | `make flow-check-final`, run `flow-24` |
+| utilization, routed | | 52% (225,197 standard cells) | `final.tcl`, `make flow-check-final`, run `flow-24` |
+| sensor keep-out | no shape on M1 to M7, abstract open over it | none of the final database's 3,661,546 shapes on M1 to M7 over it, and no GDS shape on M1 to M7 or V1 to V6; abstract open on M1 to M7 | `make flow-check-final`, `make flow-views-check`, run `flow-24` |
+| setup, SS | 0 ps | WNS +10.02 ps, TNS 0 (after 178 Vt swaps, 3 of them registers; -26.81 ps before them); +120.9 ps at TT, +175.6 at FF | `signoff` `slack`, run `flow-24` |
+| hold, both modes | 0 ps | +8.15 ps at SS, +14.95 at TT, +5.67 at FF | `signoff` `slack`, run `flow-24` |
+| removal (`scan_shift`) | 0 ps | +129.1 ps at SS, +81.1 at TT, +54.8 at FF | `signoff` `slack`, run `flow-24` |
+| clock insertion (SS) | 400 ps | `clk` 361.5 ps mean | `make flow-check-clocks`, run `flow-24` |
+| clock skew, `clk` registers and SRAM pins (SS) | 50 ps | 43.3 ps (345.6 to 388.9 ps nominal) | `make flow-check-clocks`, run `flow-24` |
+| port registers from the mean arrival | 44.5 ps | 24.6 ps at SS, 15.5 at TT, 15.8 at FF | `make flow-check-clocks`, run `flow-24` |
+| clock slew at TT | 60 ps | 36.6 ps | `make flow-check-clocks`, run `flow-24` |
+| `cfg_clk` to `clk` mean arrival | within 30 ps | -11.4 ps slow, -14.1 ps fast | `make flow-check-clocks`, run `flow-24` |
+| slew, capacitance | 320 ps, Liberty's limits | 0 pins over in both modes at every corner; worst slew 285.6 ps at SS, 306.3 ps at FF (an SE pin), worst capacitance 16.86 of 23.04 fF | `signoff` `electrical`, run `flow-24` |
+| global-route overflow, central network | 0 | 0 on all three global routes that the final wires follow (the global-routing stage's, the ECO's and the slew repair's) | `make flow-check-overflow`, run `flow-24` |
+| detailed-route violations | 0 | 0 after four passes of the slew repair's route | run `flow-23` |
+| DRC (kit deck) | 0 | passes on the check's sample of 140 of 696 windows; 73,463 markers in 14 rules that stock blocks break too are not judged | `signoff` `drc`, run `flow-24` |
+| LVS (traced from the GDS) | clean | passes | `signoff` `lvs`, run `flow-24` |
+| rtl check | every next state | passes; 390 of 64,863 compare points on 20,000 random cycles | `signoff` `rtl`, run `flow-24` |
+| power | | 145.0 mW on the workload at 1.125 GHz, 40.7 mW of it in the SRAMs' Liberty estimate | `signoff` `power`, run `flow-24` |
+| static IR drop | 1.0% per rail | 0.89% VDD, 0.94% VSS, at a clock-gate branch buffer at (122.5, 86.7) um, away from the keep-out | `signoff` `ir`, run `flow-24` |
+| SLVT share | 35% of cells | 9.1% (20,510 of 225,197) | `make flow-check-final`, run `flow-24` |
+| scan | 16 chains | 15 of 1,398 or 1,399 on `clk`, 1 of 57 on `cfg_clk`, each in one domain; shift simulation of the routed netlist passes (23,747 bits) | `make flow-check-final`, `make scan-sim-final`, run `flow-24` |
+| views read-back | 15 ps of model optimism at most | 880 paths through every port but the clocks and resets, clock by clock: within 2.62 ps at SS and 1.23 ps at FF | `make flow-views-check`, run `flow-24` |
 | cycles per matrix, sustained | 250 at `LANES = 1` | 230 | bench run `workload` |
-| step loop | 66 cycles | 55 | `scripts/step_loop.sh`, run `flow-22` |
-| synthesized cells | 400,000 | 199,824 | `signoff` `size`, run `flow-22` |
-| testbench, gate-level | 12 runs, BENCH PASS | 16 of 16 bench items, 24 of 24 gatesim | `signoff` `bench`, `gatesim`, run `flow-22` |
-| own checks as faults | each seen to fail | 10 of 10 | `signoff` `faults`, run `flow-22` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 pass | run `flow-22` |
+| step loop | 66 cycles | 55 | `scripts/step_loop.sh`, run `flow-24` |
+| synthesized cells | 400,000 | 199,824 | `signoff` `size`, run `flow-24` |
+| testbench, gate-level | 12 runs, BENCH PASS | 16 of 16 bench items, 24 of 24 gatesim | `signoff` `bench`, `gatesim`, run `flow-24` |
+| own checks as faults | each seen to fail | 10 of 10 | `signoff` `faults`, run `flow-24` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 pass | run `flow-24` |
 | route memory, time | | in 15-gcell windows, on a machine with 50.7 GB and no swap: route stage 31.5 GB resident, its two passes 51 min; full reroute 29.5 GB resident, detailed route with pin access 1 h 39 min; slew repair 42.0 GB resident, its route 42 min; on fifteen threads | run `flow-23` (`runs/route_memory.rst`) |
 
 ## Status
 
-Run `flow-22` gave SIGNOFF PASS, and the table above gives its figures.
-Its layout was built by the scripts of commit `bd08a9b`, whose detailed
-routes needed about 47 GB and swap. The present scripts route in
-15-gcell windows and fit a 50.7 GB machine without swap, so their layout
-differs: run `flow-23` (`runs/flow23.rst`) built it from an empty build
-folder up to the GDS, and `signoff run` has **not** been run on it, so
-the layout that `make signoff` now builds is not signed off. In the flow's
-own timing of its final extraction it misses setup by 1.31 ps at SS on one
-endpoint, whose 22 cells are all SLVT already; the miss stands in
-`signoff/pending`.
-
-Run `flow-22`'s layout keeps the sensor keep-out clear on M1 to M7 and open in the
-abstract, and `signoff/pending` is empty. The slew repair on the full
-reroute's extraction (`flow/scripts/eco_slew.tcl`) took every pin within
-its slew limit, and the hand-off views read back within 2.62 ps of the
-partition's own timing on every path through the ports but the clocks and
-the two resets. The project's own
-checks of the routed partition all pass on this run. No release 1.0 is
-marked, and `signoff run --release` has not been run.
+Run `flow-24` gave SIGNOFF PASS on the layout that the present scripts
+build, and the table above gives its figures. Every detailed route of that
+layout ran in 15-gcell windows on a machine with 50.7 GB of memory and no
+swap (run `flow-23`). The layout keeps the sensor keep-out clear on M1 to
+M7 and open in the abstract, and `signoff/pending` is empty. The hand-off
+views read back within 2.62 ps of the partition's own timing on every path
+through the ports but the clocks and the two resets, and the project's own
+checks of the routed partition all pass on this run. The run started from
+run `flow-23`'s databases up to the slew repair, whose stage keys were
+unchanged; the whole chain has not run as one `make signoff` from an empty
+build folder, which takes about 5.5 hours to the GDS on this machine and
+1.3 hours more for sign-off. No release 1.0 is marked, and `signoff run
+--release` has not been run.
 
 ## RTL freeze
 
