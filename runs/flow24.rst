@@ -133,3 +133,7 @@ Not done
 - ``signoff run --release`` was not run, and no release is marked.
 - The run starts from run ``flow-23``'s databases, not from an empty
   build folder; the stages that it ran are those whose inputs changed.
+- Hold at SS reads +10.99 ps in the Vt-swap stage's timing of the same
+  wires and +8.15 ps in sign-off (on ``u_angle_unit.held_tag[1]``
+  SI); at FF both read +5.67 ps. Why the two differ at SS by 2.8 ps has
+  not been looked into. Run ``flow-22`` read +14.64 and +14.30 ps.
